@@ -309,7 +309,7 @@ Writing 1 to CMD.BIST_START requests a run. A request that arrives while a run i
 5. The fail flags and signatures are latched, STATUS.BIST_DONE is set, STATUS.BIST_FAIL is the OR of the flags, and IRQ_STATUS.BIST_DONE is set.
 6. Each partition clears its four banks (512 cycles), then the ports become ready again. The host must then load a new reference and start a new test patch from beat 0.
 
-A run takes about 11,000 cycles of `clk` plus the bank clear. Each memory's collar compares every read with the expected background and keeps a sticky fail flag. It also compacts every read word into a 16-bit signature, cleared at the start of the run: sig' = (sig << 1) xor (0x002D if bit 15 of sig was 1) xor the XOR of the read word's 16-bit slices. A partition's signature is the XOR of its four banks' signatures. A fault-free run gives the signatures listed in the Garrya-TDE reference model document.
+A run takes about 11,000 cycles of `clk` plus the bank clear. Each memory's collar compares every read with the expected background and keeps a sticky fail flag. It also compacts every read word into a 16-bit signature, cleared at the start of the run, taking the word in 16-bit slices, lowest first, one step per slice: sig' = (sig << 1) xor (0x002D if bit 15 of sig was 1) xor slice. A partition's signature takes its four banks' signatures by the same step, in the order test 0, test 1, reference 0, reference 1. A fault-free run gives 0x71C6 for the staging memory, 0xA0CE for each line buffer and 0x64F4 for each partition.
 
 Resets
 ------

@@ -47,7 +47,7 @@ package tde_pkg;
 
   // bank hash: bin {i, j} -> bank and word address
   function automatic logic bank_of(input logic [4:0] i, input logic [4:0] j);
-    return i[0] ^ j[0];
+    return i[0] ^ j[4] ^ j[3] ^ j[0];
   endfunction
 
   function automatic logic [8:0] word_of(input logic [4:0] i, input logic [4:0] j);
@@ -58,7 +58,7 @@ package tde_pkg;
     logic [4:0] i;
     logic [4:0] j;
     i = word[8:4];
-    j = {word[3:0], bank ^ word[4]};
+    j = {word[3:0], bank ^ word[4] ^ word[3] ^ word[2]};
     return {i, j};
   endfunction
 

@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work started, from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. A second reading of the plan and the requirements added the cases R2-1 to R2-4. The table gives each failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Test names refer to the runs of the top testbench (`+test=NAME`, see the testbench's README) and to the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - On a column grating of period 2, the 90 degree partition updates two diagonal bins every beat. With two banks, at least 240 of the 496 level pairs share a bank under any hash, so every beat stalls and a pair takes about 5,088 cycles. A flat area straddling a quantizer step conflicts on a quarter of its beats.
+     - An eight-entry pending-increment table per matrix in front of the banks. The bank hash and the replacement rule are chosen in the reference model from the stall count on the patterned workload.
+     - reference model study (Garrya-TDE reference model, bank hash); bench `workload` with `FIGURE pair_cycles` against 3,700
+   * - DR-2
+     - high
+     - A partition buffer only as deep as the round trip makes one bank conflict idle the front end for four cycles, so the stall budget covers 157 isolated conflicts per pair.
+     - A 16-beat input buffer whose registered ready falls when fewer than six entries are free: one cycle per stall, partitions drift up to ten beats, the budget covers all eight matrices together.
+     - bench `workload` (FE_STALLS read over APB against the pair interval); bench `backpressure`
+   * - DR-3
+     - high
+     - At 0 degrees the window of a beat lacks the pair that starts at the odd column before it, so 31 or 63 pairs of each patch are lost, including the last row.
+     - Each partition holds the previous beat's last current-row pixel and forms (c-1, c) and (c, c+1).
+     - bench `hazards` (defect in row 63 and column 63, count sums 4,032 and 3,969 on every pair of every run)
+   * - DR-4
+     - medium
+     - A bank receiving bins X, Y, X reads X on the edge that writes X, and a compare against the previous update alone misses the hit.
+     - Compare with both updates in flight, the newer wins. The sweep writes each clear one cycle after its read.
+     - bench `hazards` (X,X, X,Y,X, X,Y,Z,X sequences); assertion in `tde_glcm_bank`
+   * - DR-5
+     - high
+     - A reset in mid-stream leaves counts in the banks that the next sweep adds in. At power-up the banks hold arbitrary words, and March C- leaves its last background in every bin.
+     - Each partition clears its four banks after every release of `rst_n` and at the end of a BIST run, with its ready low.
+     - bench `resets` and `bist`; gate-level runs from random start states
+   * - DR-6
+     - high
+     - Group gates with the test enable on `scan_en` pass every edge in shift, so all five groups shift together. With registered enables, the partitions miss the capture edge.
+     - Group gates' test enable tied low; enable = slot OR NOT (`test_mode` AND `scan_en`), `scan_en` from the pin.
+     - scan shift simulation on the final netlist with the staggered clocks
+   * - DR-7
+     - high
+     - Without a full flag, an early reference overwrites the one not yet streamed, and a late one lets the stream read stale words.
+     - Full flag on the staging memory: `ref_ready` only when not full, `pix_ready` only when full, cleared when word 511 is read.
+     - bench `backpressure` (early, late and gapped reference sources)
+   * - DR-8
+     - high
+     - A 0.4 ns lead on the memory clock pins puts one group's last sink 7.93 ns before the next group's first, under the 8 ns rule, and misses the memories' slow-corner hold.
+     - No lead: memory clock pins balanced with their registers and counted in the slot separation; one delay cell per memory input.
+     - own clock script (insertion, skew, slot separation at both corners); own hold-buffer area script; sign-off hold
+   * - DR-9
+     - medium
+     - Banks turned by 90 degrees have their Metal4 supply stripes parallel to the Metal5 straps, so their supplies stay open.
+     - Banks kept at R0 or MX, in two rows of two facing a logic band.
+     - floorplan check script in CI (macro orientation); sign-off macros and grid
+   * - R2-1
+     - high
+     - The host holds `desc_ready` low. The next pair streams and sweeps and overwrites the unread features, and the pair after it reuses the histogram buffer, so a descriptor mixes two pairs.
+     - A sweep waits until the partition's previous features have been read, and beat 0 of pair n+2 waits until descriptor n has been accepted.
+     - bench `backpressure` (a sink stall longer than two pairs)
+   * - R2-2
+     - high
+     - A BIST run overwrites the loaded reference but leaves it marked full, and a run in mid-patch leaves a partial matrix.
+     - Data ports held not ready during the run; the pair in progress discarded and every pipeline and the full flag reset at the start of the run.
+     - bench `bist` (BIST during traffic, then a correct pair)
+   * - R2-3
+     - high
+     - A reset of one domain alone leaves the APB registers and the core's shadows different, with no rule for a register update or BIST start crossing at that time.
+     - The core's shadows are invalid after either reset until a whole transfer that started after it has arrived, and the data ports wait for it; a BIST request is carried at most once and is cancelled by a core reset.
+     - bench `resets`
+   * - R2-4
+     - high
+     - TopMetal2 straps crossing the partitions' north-south TopMetal1 straps run east and west, so current from the north and south taps flows through the partitions' metal, which neither level's IR budget holds.
+     - TopMetal2 runs north and south directly above the partitions' same-net TopMetal1 straps; the taps are joined on TopMetal1 in the margins and the band.
+     - top power grid script; a flat IR run (open until the first full pass)

@@ -1,0 +1,243 @@
+Garrya-TDE plan
+===============
+
+Garrya-TDE is the defect patch texture and gradient descriptor engine of a wafer-inspection feature ASIC. It is built in IHP SG13G2 for a 120 MHz core clock (8.333 ns) and signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation and at the fast corner for hold. The top level `tde_top` holds the front end, the control units and four hardened copies of the partition `tde_glcm`, one for each co-occurrence offset. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the reference model and its workload in the Garrya-TDE reference model document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - `tde_top`
+     - `tde_pix_in`
+     - test pixel input stage, two pixels a beat, registered ready
+   * -
+     - `tde_ref_stage`
+     - reference port, 512 x 64 staging memory with its full flag, read out beside the stream
+   * -
+     - `tde_quant`
+     - 8-bit to 5-bit quantizer, on the four current-pixel lanes and on the row-above lanes
+   * -
+     - `tde_linebuf`
+     - one 256 x 32 two-port line buffer per patch, 3 x 3 windows and the row above
+   * -
+     - `tde_sobel`
+     - gradient, magnitude and octant, two per patch
+   * -
+     - `tde_hist`
+     - 8-bin magnitude-weighted orientation histogram per patch, double buffered
+   * -
+     - `tde_bcast`
+     - broadcast hub to the four partitions, back-pressure and stall count
+   * -
+     - `tde_desc`
+     - descriptor assembly and output port
+   * -
+     - `tde_apb_regs`
+     - APB slave, register file, configuration and status transfer between the clocks
+   * -
+     - `tde_mbist_ctrl`
+     - March C- controller for the 19 memories
+   * -
+     - `tde_clkctl`
+     - group clock gates and the shift slot sequencer
+   * -
+     - `tde_rst_sync`
+     - reset synchronizers, one per clock domain
+   * - `tde_glcm`
+     - `tde_glcm_pair`
+     - 16-beat input buffer and the two bin updates per matrix and beat
+   * -
+     - `tde_glcm_pend`
+     - eight-entry pending-increment table of one matrix
+   * -
+     - `tde_glcm_bank`
+     - read-modify-write pipeline of one 512 x 16 bank, with forwarding
+   * -
+     - `tde_glcm_sweep`
+     - sweep sequencer, clearing each bin after its read
+   * -
+     - `tde_glcm_mac`
+     - one statistics lane
+   * -
+     - `tde_glcm_feat`
+     - result registers and feature port
+   * - both
+     - `tde_mbist_collar`
+     - BIST pins, compare and signature of one memory
+
+Memories, clock gates, clock muxes and synchronizers are instantiated only through the wrappers `tde_sram_1p512x64`, `tde_sram_2p256x32`, `tde_sram_2p512x16`, `tde_clkgate`, `tde_clkmux` and `tde_sync`. Each memory wrapper ties the macro's delay pins to 1 and disables the macro during scan shift.
+
+The design holds 19 memories: one 512 x 64 single-port staging memory, two 256 x 32 two-port line buffers and, in each partition, four 512 x 16 two-port banks.
+
+Data path
+---------
+
+A patch pair passes through three phases. The reference is written into the staging memory as 512 words. The test patch then streams at one beat of two pixels a cycle, 2,048 beats, while the staging memory is read one word every four beats beside it. Finally each partition sweeps its banks into moments in 2,048 / `GLCM_LANES` cycles and clears each bin as it reads it. The staging memory holds one patch, so the next reference is loaded during the sweep, which it fits with room to spare (512 cycles against 1,024).
+
+The front end quantizes every pixel, keeps the two previous rows of raw pixels in the line buffers and forms two 3 x 3 windows a beat and patch for the gradient units. The broadcast beat carries, for both patches, the quantized pixels of the current column pair and the row above at columns c-1 to c+2, with the row and column pair. It is registered at a hub in the middle of the band and again at each partition's input. Each partition keeps the previous beat's last current-row pixel, so that the 0 degree pairs of a beat are (c-1, c) and (c, c+1) and the last row is complete.
+
+Each partition forms two bin updates per matrix and beat. A matrix is split over two banks by a bank hash of the bin, and each bank takes one read-modify-write update a cycle. Because two banks cannot absorb two updates a beat on patterned images, each matrix has a pending-increment table of eight entries in front of its banks, and only evictions, saturated entries and the flush at the end of the stream reach the banks. Two bank updates of one cycle to one bank stall the beat by one cycle. The bank hash and the table's replacement rule were chosen from the reference model's stall count on the patterned workload, as the section Throughput gives.
+
+A bank update reads at edge n, registers the memory's data at edge n+1 and writes the sum at edge n+2. The clock-to-output time of the 512 x 16 bank is 6.42 ns at the slow corner, so no logic follows the memory output in that cycle. The banks have no read-during-write handling, so each update compares its word with the two updates in flight and takes the newer matching sum through a forwarding mux ahead of the adder. That compare, mux and 16-bit add is a loop of one cycle.
+
+Each statistics lane multiplies a bin count by the weights of its address. The features are accumulated directly into the result registers, which hold while the next pair streams. A partition starts its next sweep only once the descriptor unit has read its features, so a stall on the descriptor port stops the test stream and loses nothing.
+
+Throughput
+----------
+
+The target is 3,700 cycles per pair on the sustained patterned workload at two lanes. Streaming takes 2,048 cycles and the sweep 1,024, which leaves 628 cycles for the stalls of all eight matrices, the pipelines' fill and drain and the table flush. The stall of any matrix stops the shared front end once that partition's input buffer is nearly full. The buffer holds 16 beats and its registered ready falls when fewer than six entries are free, which covers the four beats in flight between the front end and the buffer, so a stall costs one cycle and the partitions may drift apart by up to ten beats.
+
+The bank hash and the replacement rule were chosen from the reference model's cycle model of the update path, run on the patterned workload at all four offsets (the Garrya-TDE reference model document gives the study). Of the hashes that XOR a subset of the ten bin bits, and five replacement rules, the choice is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - choice
+   * - bank of bin {i, j}
+     - i[0] xor j[4] xor j[3] xor j[0]
+   * - word of bin {i, j}
+     - {i[4:0], j[4:1]}
+   * - replacement
+     - least recently used entry (allocated or hit least recently); a miss takes the lowest-numbered free entry first, and the second update of a beat never evicts the entry that the first just used
+   * - saturation
+     - an entry whose count reaches 254 or more is written out and freed
+
+Least recently used stalls 20% less than the best hash under any other rule, and the four-bit hash stalls 4% to 7% less than the best hashes of one to three bits. The choice was confirmed on a second set of 336 pairs, where it lay 1.0% above the best hash of that set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - cycles per pair, worst
+     - cycles per pair, mean
+   * - patterned workload, 112 pairs, chosen hash and rule
+     - 3,219
+     - 3,087
+   * - the same with the first hash (i[0] xor j[0]) and oldest-first replacement
+     - 3,245
+     - 3,092
+   * - without pending tables
+     - 5,095
+     - 4,065
+   * - noise over all 32 levels (outside the workload)
+     - 4,605
+     -
+   * - noise on the 8 levels of one bank (outside the workload)
+     - 4,983
+     -
+
+The target of 3,700 cycles holds with about 480 cycles to spare. A pair with no stall takes 3,069 to 3,080 cycles, and stalls average 4.3 cycles per partition and pair. Dense noise that spreads a patch over many levels is not part of the patterned workload and costs up to about 5,100 cycles a pair, two cycles a beat at worst.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - `clk`
+     - 8.333 ns
+     - core logic, all memories, BIST and capture; time base of the shift slots
+   * - `pclk`
+     - 20 ns
+     - APB slave, asynchronous to `clk`
+   * - `tclk`
+     - 50 ns
+     - shift frame strobe, coherent with `clk` in shift mode (`clk` / 6)
+   * - `shift_top`, `shift_glcm0` to `shift_glcm3`
+     - 50 ns
+     - generated shift clocks of the five groups, shift mode only
+
+The sign-off modes are `func`, `shift`, `capture` and `bist`. In `func` and `bist` `test_mode` is 0. In `shift` `test_mode` and `scan_en` are 1. In `capture` `test_mode` is 1 and `scan_en` is left free, so its path to every scan enable pin is timed at 120 MHz. Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty.
+
+`tde_clkctl` sits at the clock hub in the middle of the band and gates `clk` once for each of the five shift groups: the top's own registers and memories, and each partition. In functional, capture and BIST modes every group gate is open. In shift mode a slot counter of six states, restarted by each rising edge of `tclk`, opens the top's gate in slot 0, the partitions' gates in slots 1 to 4, and none in slot 5. Each group therefore shifts at 20 MHz, and adjacent groups pulse 8.333 ns apart. The group gates have their test enable tied low, and each gate's enable is the OR of its slot register and the inverse of `test_mode` AND `scan_en`, with `scan_en` taken from the pin, so that the gates and the scan enable pins switch on the same edge when capture begins and ends. In test mode the APB registers are moved onto the top group's clock by `tde_clkmux`, and the reset synchronizers are bypassed.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The core and test clock pins sit at the northeast corner, and most loads lie far to the south and west. The clock runs as a buffered trunk on TopMetal1 down the east margin and west along the band to the hub, about 1,860 um and 1,940 um, and a balanced tree then feeds the four partition clock pins and the band's local trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+     - basis
+   * - trunk, pin to hub
+     - 2.4 ns
+     - about 3,800 um of TopMetal1 with a buffer every 300 to 400 um
+   * - group gate and tree to the partition pins
+     - 1.0 ns
+     - one gate and about 1,500 um of balanced tree
+   * - tree inside a partition or the band
+     - 1.2 ns
+     - about 3,000 sinks at a fanout of eight
+   * - margin
+     - 0.5 ns
+     -
+   * - insertion limit
+     - 5.1 ns
+     - shared with the sensor-interface block on the same clock
+
+Skew may reach 0.8 ns in a domain, but the shift slots set a tighter rule. Adjacent groups pulse 8.333 ns apart and their sinks must see edges at least 8 ns apart, so the latest arrival in one group may trail the earliest arrival in the next group by at most 0.333 ns. The clock plan keeps each group's spread, memory clock pins included, under 0.3 ns and the groups' mean arrivals within 0.03 ns of each other.
+
+The memory clock pins are balanced with their registers. The memory inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast, more than a register's clock-to-output time, so each of the about 1,750 memory input pins takes one delay cell. At about 16 um2 each, they take about 28,000 um2, some 2% of the cell area, inside the 10% allowed for hold buffers. The memory read path keeps about 0.95 ns for setup and wire (8.333 - 0.25 - 6.42 x 1.05).
+
+Floorplan
+---------
+
+The four partitions stand in a row along the north part of the die, each a portrait rectangle of about 920 x 1,380 um (1:1.5), with 40 um plain channels between them and 40 um margins east and west. The top's band runs along the south edge under all four partitions, about 420 um high, with 20 um margins north, between the partitions and the band, and south. The die is then 4 x 920 + 3 x 40 + 2 x 40 = 3,880 um wide and 1,380 + 420 + 3 x 20 = 1,860 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - size
+     - contents
+     - utilization
+   * - partition
+     - 920 x 1,380 um (1,270,000 um2)
+     - four banks of 402.6 x 219.8 um (354,000 um2) and about 14,500 cells
+     - 52% at the start
+   * - band
+     - 3,880 x 420 um (1,630,000 um2)
+     - staging memory 784.5 x 191.3 um, two line buffers 702.8 x 137.0 um (343,000 um2) and about 15,000 cells
+     - about 40%
+
+At 52% the partition leaves about 306,000 um2 for its cells, about 21 um2 a cell. Utilization is standard-cell and macro area over core area, measured after global placement and before timing repair.
+
+Test pixels enter at the west end of the band, the reference enters on the south edge beside the staging memory, and the descriptor leaves at the east end. The band's memories face their pins north into the logic. The APB pins sit on the north edge over the middle channel, which carries the APB wires down to the register block in the middle of the band. The test and reset pins sit on the south edge.
+
+Inside a partition the four banks keep their own orientation (R0 or MX), because their Metal4 supply stripes run north and south and only horizontal Metal5 straps cross them. They stand in two rows of two: the test matrix's banks along the north edge with pins facing south, and the reference matrix's banks below them with pins facing north, so that one logic band between the rows holds the pending tables, the bank pipelines and the BIST collars. The sweep lanes, result registers and port logic sit in the south part next to the ports, reached past the sides of the lower row. All partition ports lie on its south edge, facing the band.
+
+Power
+-----
+
+Supply enters at three taps per rail on TopMetal2 on the north edge and three on the south. TopMetal2 carries power only. The partition's grid uses Metal1 rails, Metal5 straps running east and west across the banks' Metal4 supply pins, and TopMetal1 straps running north and south, which are the partition's supply pins. The top runs its TopMetal2 straps north and south directly above the partitions' same-net TopMetal1 straps, with vias along them, and joins the taps east and west on TopMetal1 in the edge margins and in the band. The current from the taps therefore reaches the band on the top's own metal.
+
+The IR drop limit of 2% per rail holds at 1.25 times the power of the heaviest functional workload. Static drop scales with current, so the limit is shared out as 1.0% for the top and 0.6% for the partition at 1.0 times that workload's power, since the drops of the two levels add (1.6% x 1.25 = 2.0%). The same split holds in shift with scan data toggling at 50%.
+
+Test
+----
+
+Every register except the clock controller's slot counter and gate enables is a scan flip-flop (`sg13g2_sdfrbpq_1`), and the functional clock gates are `sg13g2_slgcp_1` with their test enable on `scan_en`. The five group gates are the exception described above. Scan flip-flops are swapped after the floorplan and stitched by location after global placement. Chains stay within one shift group, are balanced to 5% over all chains, and none ends on a synchronizer's first stage. Each partition has eight chains and the top's own group eight, so that `scan_in` and `scan_out` are 40 bits wide at the top. The memories are disabled during shift.
+
+`tde_mbist_ctrl` runs March C- on all 19 memories in parallel at 120 MHz, through both ports of the two-port memories, over a registered command bus to a collar beside each memory. The collar drives the memory's BIST pins, compares read data against the expected background, keeps a sticky fail flag and compacts the read data into a signature. The results are read over APB.
+
+Resets
+------
+
+`rst_n` resets the core domain and `presetn` the APB domain, each asserted asynchronously and released through a synchronizer of its own domain. A reset of one domain alone leaves the other running, and every interface whose logic is in reset holds its ready low. The memories are not reset, so after every release of `rst_n` and at the end of a memory BIST run each partition writes zero to all 512 words of its four banks in parallel (512 cycles) and holds its broadcast ready low until that is done. The effect and minimum length of each reset are given in the interface document.
+
+Budgets at the partition boundary
+---------------------------------
+
+PARTITION_BUDGETS
