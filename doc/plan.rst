@@ -240,4 +240,28 @@ Resets
 Budgets at the partition boundary
 ---------------------------------
 
-PARTITION_BUDGETS
+The partition's port budgets follow from the top floorplan. The partitions' ports lie on their south edges and the hub sits in the middle of the band, so the farthest partition pin, at the outer corner of `u_glcm0` or `u_glcm3`, lies about 1,900 um east or west of the hub and 250 um north of it. Every data port meets a register on both sides: the broadcast, `bist_cmd`, `feat_ready` and the released reset leave registers at the hub, and `bc_ready`, the features and `bist_fail` leave registers inside the partition.
+
+At the slow corner a route of 2,150 um repeated by `sg13g2_buf_4` every 500 um takes about 1.5 ns with the 5% derate. With 0.4 ns of clock-to-output and 0.2 ns of setup, a transfer between the hub and the far partition needs about 2.1 ns of the 8.08 ns left after uncertainty, plus up to 0.8 ns of skew between the two groups. Each data port therefore gets 3.5 ns on each side of the pin, measured from the mean clock arrival at the partition's registers. The top has 3.5 ns for its 2.9 ns, and the partition keeps 4.6 ns for its own path to or from the pin, including the sixteen-way fan-out of `bc_data` into its input buffer.
+
+The test pins have no register at the hub. `scan_en`, `scan_in` and `scan_out` come straight from the top's pins, which leave 4.2 ns in and 3.8 ns out at speed, and the band adds up to 1.3 ns, so these ports get 5.5 ns at the partition, which keeps 2.6 ns to spread `scan_en` over its registers and memories. In shift the tester leaves 10 ns at the top's pins, so `scan_in` and `scan_out` get 12 ns against the partition's 50 ns shift clock. All minimum delays are 0. Inputs are driven by `sg13g2_buf_4`, and outputs see 20 fF, a repeater's input and its stub of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - input delay
+     - output delay
+   * - data ports and `rst_n`
+     - all
+     - 3.5 ns
+     - 3.5 ns
+   * - `scan_en`, `scan_in`, `scan_out`
+     - func, capture, bist
+     - 5.5 ns
+     - 5.5 ns
+   * - `scan_in`, `scan_out`
+     - shift
+     - 12.0 ns
+     - 12.0 ns

@@ -1,0 +1,81 @@
+include = "signoff/tde_top.limits.toml"
+design = "designs/tde_top.json"
+
+[vars]
+flow = "build/flow/tde_top"
+glcm = "build/flow/tde_glcm"
+
+[files]
+synth = "build/synth/tde_top/synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tde_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tde_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tde_top.capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tde_top.bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# the partition's views, one corner a session
+[[macro]]
+name = "tde_glcm"
+lef = "$glcm/tde_glcm.lef"
+gds = "$glcm/6_final.gds"
+lib = { slow = "$glcm/tde_glcm_slow.lib", typical = "$glcm/tde_glcm_typ.lib", fast = "$glcm/tde_glcm_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through tde_rst_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives every reset pin from the port"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rst_sync_core.stage2"]
+to = ["u_clkctl.frame_toggle"]
+modes = ["func", "bist"]
+reason = "the core reset clears the shift frame toggle, whose clock tclk runs only in shift mode, where the reset comes from its pin"
+
+# APB and shift frame crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_config.request", "u_apb_regs.u_config.acknowledge", "u_apb_regs.u_status.request", "u_apb_regs.u_status.acknowledge",
+        "u_apb_regs.apb_up", "u_apb_regs.core_init*", "u_clkctl.frame_toggle"]
+reason = "handshake requests and acknowledges, the domains' state flags and the shift frame toggle, each into tde_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_config.hold", "u_apb_regs.u_status.hold"]
+reason = "handshake data, held from the request until the acknowledge returns and taken on the synchronized request"
