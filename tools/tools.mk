@@ -18,7 +18,7 @@ TOP_FILES = $(call rtl_files,tde_top)
 GLCM_SYNTH := $(abspath build/synth/tde_glcm)
 TOP_SYNTH := $(abspath build/synth/tde_top)
 
-.PHONY: synth-glcm synth-top synth-glcm-units synth-top-units eqcheck-glcm
+.PHONY: synth-glcm synth-top synth-glcm-units synth-top-units equiv-glcm
 
 synth-glcm: $(GLCM_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
@@ -58,7 +58,7 @@ synth-top-units:
 GLCM_NETLIST ?= $(GLCM_SYNTH)/synth.v
 GLCM_EQCHECK = $(realpath build)/synth/tde_glcm/eqcheck
 
-eqcheck-glcm: $(GLCM_NETLIST)
+equiv-glcm: $(GLCM_NETLIST)
 	rm -rf $(GLCM_EQCHECK)
 	mkdir -p $(GLCM_EQCHECK)/in
 	$(GATESYN) ref --top tde_glcm $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
@@ -69,3 +69,10 @@ eqcheck-glcm: $(GLCM_NETLIST)
 		-e "s|@HINTS@|'in/stages'|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
 		tools/eqcheck/tde_glcm.job.in > $(GLCM_EQCHECK)/job.yaml
 	cd $(GLCM_EQCHECK) && $(EQCHECK) --config job.yaml
+
+# the tools that the steps here call, as installed on the machine
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(EQCHECK) laypnr poppy; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
