@@ -1,0 +1,47 @@
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/$(DESIGN_NAME)/synth.v
+# the constraints source their neighbours, so the flow reads them in place through a one-line file
+export SDC_FILE = $(WORK_HOME)/constraints.sdc
+
+# corners
+export CORNERS = slow fast
+export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+# supply straps repeat every GRID_PITCH at both levels, so that the top's lie over the partitions'
+export GRID_PITCH = 40
+
+# scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CELL = sg13g2_sdfrbpq_1
+export SCAN_CELL_WITH_QN = sg13g2_sdfrbp_1
+export SCAN_CHAINS = 8
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_SYNC_WRAPPERS = *_sync *_rst_sync_*
+
+# place
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1

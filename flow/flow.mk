@@ -1,0 +1,126 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS_EXE ?= $(shell command -v yosys)
+PICTURE_EXE ?= $(shell command -v openroad)
+
+# the placer and router are named in the tools' own make includes, beside the synthesis one
+include $(filter-out %/tools.mk,$(wildcard $(PROJECT_DIR)/tools/*.mk))
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+	REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+	NUM_CORES=$(FLOW_THREADS) YOSYS_EXE=$(YOSYS_EXE) OPENROAD_EXE=$(OPENROAD_EXE) $(FLOW_ARGS_$(1))
+save_stage = ODB=$(FLOW_BUILD)/$(1)/$(2).odb DEF=$(FLOW_BUILD)/$(1)/$(2).def VERILOG=$(FLOW_BUILD)/$(1)/$(2).v \
+	$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/scripts/save_stage.tcl \
+	> $(FLOW_BUILD)/$(1)/logs/save_$(2).log
+
+# A stage runs again when the content of its inputs or of the stage before it changes: its key is
+# a hash of both, rewritten only when it differs, and its done file is a copy of the key it ran on.
+# $(1) level, $(2) stage, $(3) stage before, $(4) flow steps, $(5) database written, $(6) inputs,
+# $(7) name of a placement report on that database; global placement also runs the checks that stop the flow
+define stage
+$(FLOW_BUILD)/$(1)/stamps/$(2).key: $(if $(3),$(FLOW_BUILD)/$(1)/stamps/$(3).done) $(6) FORCE
+	@mkdir -p $$(@D)
+	@cat $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk $(6) $(if $(3),$(FLOW_BUILD)/$(1)/stamps/$(3).done) \
+		| sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).key
+	$$(call orfs,$(1)) $(4)
+	$$(call save_stage,$(1),$(5))
+	$(if $(7),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_$(7) \
+		REPORT_DB=$(5).odb REPORT_SDC=$(if $(filter 3_place 3_6%,$(5)),3_place.sdc,2_floorplan.sdc) REPORT_NAME=$(7) > /dev/null)
+	$(if $(filter global,$(2)),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow > /dev/null)
+	cp $$< $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(FLOW_BUILD)/$(1)/stamps/$(2).done
+endef
+
+# $(1) level, $(2) inputs of its netlist
+define level_stages
+$(FLOW_BUILD)/$(1)/constraints.sdc: FORCE
+	@mkdir -p $$(@D)
+	@echo "source $$(SDC_$(1))" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(eval $(call stage,$(1),synth,,do-yosys do-1_synth,1_synth,$(2) $(FLOW_BUILD)/$(1)/constraints.sdc \
+	$$(wildcard $(PROJECT_DIR)/constraints/$(1).*) $$(SDC_$(1))))
+$(eval $(call stage,$(1),floorplan,synth,do-2_1_floorplan,2_1_floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl \
+	$(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/tracks.tcl))
+$(eval $(call stage,$(1),macros,floorplan,do-2_2_floorplan_macro,2_2_floorplan_macro,$(FLOW_DIR)/$(1)/macro_place.tcl))
+$(eval $(call stage,$(1),rows,macros,do-2_3_floorplan_tapcell,2_3_floorplan_tapcell,$(FLOW_DIR)/$(1)/rows.tcl))
+$(eval $(call stage,$(1),grid,rows,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,2_floorplan,$(wildcard $(FLOW_DIR)/$(1)/pdn.tcl $(FLOW_DIR)/$(1)/taps.tcl)))
+$(eval $(call stage,$(1),stitch,grid,do-3_1_place_gp_skip_io,3_1_place_gp_skip_io,$(FLOW_DIR)/scripts/scan_stitch.tcl))
+$(eval $(call stage,$(1),pins,stitch,do-3_2_place_iop,3_2_place_iop,$(FLOW_DIR)/$(1)/pins.tcl))
+$(eval $(call stage,$(1),global,pins,do-3_3_place_gp,3_3_place_gp,$(FLOW_DIR)/scripts/report_place.tcl \
+	$(FLOW_DIR)/scripts/check_flow.tcl,global_place))
+$(eval $(call stage,$(1),resize,global,do-3_4_place_resized,3_4_place_resized,))
+$(eval $(call stage,$(1),detail,resize,do-3_5_place_dp do-3_place do-3_place.sdc,3_place,$(FLOW_DIR)/scripts/report_place.tcl,detail_place))
+$(eval $(call stage,$(1),repair,detail,do-3_6_place_repair_timing,3_6_place_repair_timing,$(FLOW_DIR)/scripts/report_place.tcl,repair_place))
+
+.PHONY: picture-$(1)
+picture-$(1): $(FLOW_BUILD)/$(1)/stamps/repair.done
+	cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen DEF=3_6_place_repair_timing.def \
+		LEFS="$$(LEFS_$(1))" IMAGE=$(1)_placed.png \
+		$(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/scripts/picture.tcl > logs/picture.log
+endef
+
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LEFS_tde_glcm = $(PLATFORM_LEFS) $(SRAM_LEF_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+LEFS_tde_top = $(PLATFORM_LEFS) $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(FLOW_BUILD)/tde_glcm/tde_glcm.lef
+
+GLCM_NETLIST ?= $(PROJECT_DIR)/build/synth/tde_glcm/synth.v
+SDC_tde_glcm ?= $(PROJECT_DIR)/constraints/tde_glcm.flow.sdc
+SDC_tde_top ?= $(PROJECT_DIR)/constraints/tde_top.flow.sdc
+TOP_NETLIST ?= $(PROJECT_DIR)/build/synth/tde_top/synth.v
+FLOW_ARGS_tde_glcm = SYNTH_NETLIST_FILES=$(GLCM_NETLIST)
+FLOW_ARGS_tde_top = SYNTH_NETLIST_FILES=$(TOP_NETLIST) GLCM_VIEWS=$(FLOW_BUILD)/tde_glcm
+
+$(eval $(call level_stages,tde_glcm,$(GLCM_NETLIST)))
+
+# Partition views for the top: the abstract, then one timing view a session. They are written from
+# the placed database under the views constraints, which name no library in their driving cells.
+GLCM_ABSTRACT = $(FLOW_BUILD)/tde_glcm/stamps/abstract.done
+$(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/repair.done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc
+	cp $(FLOW_BUILD)/tde_glcm/3_6_place_repair_timing.odb $(FLOW_BUILD)/tde_glcm/3_views.odb
+	echo "source $(PROJECT_DIR)/constraints/tde_glcm.views.sdc" > $(FLOW_BUILD)/tde_glcm/3_views.sdc
+	$(call orfs,tde_glcm) ABSTRACT_SOURCE=3_views CORNERS=slow do-generate_abstract
+	$(call orfs,tde_glcm) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract
+	cp $< $@
+
+$(eval $(call level_stages,tde_top,$(TOP_NETLIST) $(GLCM_ABSTRACT)))
+
+# Floorplan and scan check on a placed level, by default after global placement as in CI.
+# The partition's chain lengths go to the top's check, which balances over all chains.
+CHECK_STAGE ?= 3_3_place_gp
+check = $(call orfs,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	RUN_LOG_NAME_STEM=check_floorplan$(3) CHECK_DEF=$(FLOW_BUILD)/$(1)/$(CHECK_STAGE).def $(2)
+
+.PHONY: check-floorplan-glcm check-floorplan-top check-floorplan-bad
+CHECK_STAMP = $(if $(filter 3_3_place_gp,$(CHECK_STAGE)),global,repair)
+check-floorplan-glcm: $(FLOW_BUILD)/tde_glcm/stamps/$(CHECK_STAMP).done
+	$(call check,tde_glcm)
+	grep "^chain lengths:" $(FLOW_BUILD)/tde_glcm/logs/check_floorplan.log | cut -d: -f2 > $(FLOW_BUILD)/tde_glcm/reports/chain_lengths.txt
+
+check-floorplan-top: $(FLOW_BUILD)/tde_top/stamps/$(CHECK_STAMP).done check-floorplan-glcm
+	$(call check,tde_top,OTHER_CHAIN_LENGTHS="$(foreach index,0 1 2 3,$$(cat $(FLOW_BUILD)/tde_glcm/reports/chain_lengths.txt))")
+
+# the same check on the partition with a bank turned and a port moved north, which must fail on both
+check-floorplan-bad: $(FLOW_BUILD)/tde_glcm/stamps/global.done
+	! $(call check,tde_glcm,CHECK_EDIT=$(PROJECT_DIR)/tests/cases/floorplan_turned_bank.tcl,_bad)
+	grep -q "^MISS orientation: .* is R90" $(FLOW_BUILD)/tde_glcm/logs/check_floorplan_bad.log
+	grep -q "^MISS pins: scan_out\[3\] on the top edge" $(FLOW_BUILD)/tde_glcm/logs/check_floorplan_bad.log
+
+.PHONY: place-glcm abstract-glcm place-top picture-glcm picture-top FORCE
+place-glcm: repair-tde_glcm
+abstract-glcm: $(GLCM_ABSTRACT)
+place-top: repair-tde_top
+picture-glcm: picture-tde_glcm
+picture-top: picture-tde_top
+FORCE:

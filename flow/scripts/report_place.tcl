@@ -1,0 +1,55 @@
+# utilization (cells and macros over the core) and setup at the slow corner of a placed database
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_DB) $::env(REPORT_SDC)
+estimate_parasitics -placement
+set name $::env(REPORT_NAME)
+
+set block [ord::get_db_block]
+set cell_area 0
+set macro_area 0
+set cells 0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match sg13g2_*df* [$master getName]]} {
+      incr flops
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout capacitance} > $::env(REPORTS_DIR)/$name.paths.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format summary \
+  > $::env(REPORTS_DIR)/$name.summary.rpt
+
+set report [open $::env(REPORTS_DIR)/$name.rpt w]
+puts $report [format "cells %d (registers %d)" $cells $flops]
+puts $report [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2" \
+  [$block dbuAreaToMicrons $cell_area] [$block dbuAreaToMicrons $macro_area] [$block dbuAreaToMicrons $core_area]]
+puts $report [format "utilization %.1f %%, cells over rows %.1f %%" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $row_area}]]
+foreach scene {slow fast} {
+  set wns 1e9
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+    set wns [expr {min($wns, [get_property $path slack])}]
+  }
+  set tns 0.0
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  puts $report [format "setup at the %s corner: wns %.3f ns, tns %.3f ns" $scene $wns $tns]
+}
+close $report

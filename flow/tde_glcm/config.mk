@@ -1,0 +1,22 @@
+export DESIGN_NAME = tde_glcm
+SRAM_MACROS = RM_IHPSG13_2P_512x16_c2_bm_bist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR = $(FLOW_DIR)/tde_glcm
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PARTITION_UTILIZATION = 52
+export PARTITION_ASPECT = 1.5
+# global placement adds port buffers and fanout repair, about 7% of the cell area
+export PLACE_GROWTH = 1.07
+export CORE_MARGIN = 5
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export BANK_MASTER = RM_IHPSG13_2P_512x16_c2_bm_bist
+export BAND_SHARE = 0.4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# targets of the floorplan check
+export PIN_SIDES = * bottom
+export MACRO_ORIENT = *u_bank_test* R0 *u_bank_ref* MX
+export MACRO_ROWS = *u_bank_test* *u_bank_ref*
