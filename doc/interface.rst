@@ -200,7 +200,7 @@ Pair sequence and flow control
 A pair is processed in three phases. The reference is loaded into the staging memory, the test patch streams while the reference is read out beside it, and each partition then sweeps its matrices into moments. The engine keeps a full flag on the staging memory.
 
 * `ref_ready` is high while the staging memory is not full, the core is out of reset, its configuration is valid, and no memory BIST run or bank clear is in progress. The flag is set by the transfer of reference word 511 and cleared when the stream reads that word for test beat 2,044. The next reference can therefore be loaded during the last beats and the sweep of the current pair.
-* `pix_ready` is high only while the staging memory is full, the core is configured and out of reset, no memory BIST run or bank clear is in progress, and all four partitions can take beats. It also stays low before beat 0 of pair n+2 until descriptor n has been fully accepted, because pair n+2 reuses the histogram buffer of pair n.
+* `pix_ready` is high only while the core is configured and out of reset, no memory BIST run or bank clear is in progress, and all four partitions can take beats. Beats 0 to 2,044 of a pair also need the staging memory to be full. Beats 2,045 to 2,047 need no further reference word, so they are taken after the flag has cleared. It also stays low before beat 0 of pair n+2 until descriptor n has been fully accepted, because pair n+2 reuses the histogram buffer of pair n.
 * The CFG and TAG values are latched with beat 0 of each pair and hold for that pair.
 * A partition starts the sweep of pair n+1 only once its features of pair n have been read by the descriptor unit, and the descriptor unit reads them only as `desc_ready` lets it. A stall of any length on `desc_ready` therefore loses nothing: the features of pair n+1 wait in the matrices, and the test stream stops before beat 0 of pair n+2.
 * The first word of a descriptor is offered within 1,400 cycles of the transfer of the last test beat of its pair, provided that the previous descriptor has been accepted and `desc_ready` stays high.
@@ -210,7 +210,7 @@ At two statistics lanes a pair takes at most 3,700 cycles on the sustained patte
 Registers
 ---------
 
-The APB3 slave decodes `paddr[11:2]`, has no wait states (`pready` is high in every access phase), and answers an access to an unmapped address, a write to a read-only register, or a read of the write-only CMD register with `pslverr` high, without effect. Unused bits read as zero and ignore writes.
+The APB3 slave decodes `paddr[11:2]`, has no wait states outside the reset case below (`pready` is high in every access phase), and answers an access to an unmapped address, a write to a read-only register, or a read of the write-only CMD register with `pslverr` high, without effect. Unused bits read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ Resets
    * - both asserted
      - Both effects. After both releases the core takes the reset values of the registers.
 
-An APB access may start in the first `pclk` cycle after `presetn` is released. A data transfer may be offered in the first `clk` cycle after `rst_n` is released, and is taken once ready rises.
+The APB domain leaves reset two cycles of `pclk` after `presetn` is released. An APB access may start in the first cycle after the release: `pready` stays low until the domain is out of reset, and an access whose setup phase fell in reset takes one wait state and then completes normally. A data transfer may be offered in the first `clk` cycle after `rst_n` is released, and is taken once ready rises.
 
 Where requests meet
 -------------------

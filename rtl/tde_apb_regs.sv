@@ -95,6 +95,7 @@ module tde_apb_regs
 
   // access decode
   logic         setup;
+  logic         respond;
   logic         write_access;
   logic         mapped;
   logic         writable;
@@ -108,7 +109,7 @@ module tde_apb_regs
   logic         write_irq_enable;
 
   assign setup = psel & ~penable;
-  assign write_access = psel & penable & pwrite & ~pslverr;
+  assign write_access = psel & penable & pready & pwrite & ~pslverr;
 
   always_comb begin
     read_data = '0;
@@ -174,14 +175,18 @@ module tde_apb_regs
   assign access_error = ~mapped | (pwrite ? ~writable : ~readable);
 
   // response, registered in the setup phase
+  // An access whose setup phase fell in reset gets one wait state, and its
+  // response is registered in the first access cycle instead.
+  assign respond = setup | (psel & penable & ~pready);
+
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       prdata <= '0;
       pslverr <= 1'b0;
       pready <= 1'b0;
     end else begin
-      pready <= 1'b1;
-      if (setup) begin
+      pready <= respond;
+      if (respond) begin
         prdata <= read_data;
         pslverr <= access_error;
       end
