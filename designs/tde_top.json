@@ -10,6 +10,7 @@
     "rtl/tde_glcm_pend.sv",
     "rtl/tde_glcm_bank.sv",
     "rtl/tde_glcm_sweep.sv",
+    "rtl/tde_glcm_weight.sv",
     "rtl/tde_glcm_mac.sv",
     "rtl/tde_glcm_feat.sv",
     "rtl/tde_glcm.sv",
