@@ -41,7 +41,14 @@ export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/hold_port_buffers.tcl
+export PORT_BUFFER_CELL = sg13g2_buf_1
+export PORT_BUFFER_CELLS = sg13g2_buf_*
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and finish, kept apart so that their changes leave the placement as it is
+include $(FLOW_DIR)/route.mk

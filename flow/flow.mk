@@ -17,6 +17,9 @@ save_stage = ODB=$(FLOW_BUILD)/$(1)/$(2).odb DEF=$(FLOW_BUILD)/$(1)/$(2).def VER
 	$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/scripts/save_stage.tcl \
 	> $(FLOW_BUILD)/$(1)/logs/save_$(2).log
 
+# the constraints that a stage's database is timed with
+report_sdc = $(if $(filter 3_place 3_6%,$(1)),3_place.sdc,$(if $(filter 4_cts 5_1_grt 5_route 6_final,$(1)),$(1).sdc,2_floorplan.sdc))
+
 # A stage runs again when the content of its inputs or of the stage before it changes: its key is
 # a hash of both, rewritten only when it differs, and its done file is a copy of the key it ran on.
 # $(1) level, $(2) stage, $(3) stage before, $(4) flow steps, $(5) database written, $(6) inputs,
@@ -29,10 +32,11 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).key: $(if $(3),$(FLOW_BUILD)/$(1)/stamps/$(3).don
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).key
+	$(if $(filter cts,$(2)),cp $(FLOW_BUILD)/$(1)/3_6_place_repair_timing.odb $(FLOW_BUILD)/$(1)/3_place.odb)
 	$$(call orfs,$(1)) $(4)
-	$$(call save_stage,$(1),$(5))
+	$(if $(filter-out 6_final,$(5)),$$(call save_stage,$(1),$(5)))
 	$(if $(7),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_$(7) \
-		REPORT_DB=$(5).odb REPORT_SDC=$(if $(filter 3_place 3_6%,$(5)),3_place.sdc,2_floorplan.sdc) REPORT_NAME=$(7) > /dev/null)
+		REPORT_DB=$(5).odb REPORT_SDC=$(call report_sdc,$(5)) REPORT_NAME=$(7) > /dev/null)
 	$(if $(filter global,$(2)),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow > /dev/null)
 	cp $$< $$@
 
@@ -57,16 +61,31 @@ $(eval $(call stage,$(1),grid,rows,do-2_4_floorplan_pdn do-2_floorplan do-2_floo
 $(eval $(call stage,$(1),stitch,grid,do-3_1_place_gp_skip_io,3_1_place_gp_skip_io,$(FLOW_DIR)/scripts/scan_stitch.tcl))
 $(eval $(call stage,$(1),pins,stitch,do-3_2_place_iop,3_2_place_iop,$(FLOW_DIR)/$(1)/pins.tcl))
 $(eval $(call stage,$(1),global,pins,do-3_3_place_gp,3_3_place_gp,$(FLOW_DIR)/scripts/report_place.tcl \
-	$(FLOW_DIR)/scripts/check_flow.tcl,global_place))
+	$(FLOW_DIR)/scripts/check_flow.tcl $(FLOW_DIR)/scripts/port_buffers.tcl,global_place))
 $(eval $(call stage,$(1),resize,global,do-3_4_place_resized,3_4_place_resized,))
 $(eval $(call stage,$(1),detail,resize,do-3_5_place_dp do-3_place do-3_place.sdc,3_place,$(FLOW_DIR)/scripts/report_place.tcl,detail_place))
-$(eval $(call stage,$(1),repair,detail,do-3_6_place_repair_timing,3_6_place_repair_timing,$(FLOW_DIR)/scripts/report_place.tcl,repair_place))
+$(eval $(call stage,$(1),repair,detail,do-3_6_place_repair_timing,3_6_place_repair_timing,$(FLOW_DIR)/scripts/report_place.tcl \
+	$(FLOW_DIR)/scripts/hold_port_buffers.tcl,repair_place))
 
-.PHONY: picture-$(1)
+# The flow's tree step reads 3_place.odb, which the tree stage first replaces by the
+# repaired placement. The final stage writes its own DEF and netlist, then the GDS.
+$(eval $(call stage,$(1),cts,repair,do-4_1_cts do-4_cts,4_cts,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/post_cts.tcl \
+	$(FLOW_DIR)/scripts/report_clock.tcl $$(wildcard $(FLOW_DIR)/$(1)/clock_*.tcl),cts))
+$(eval $(call stage,$(1),groute,cts,do-5_1_grt,5_1_grt,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/route_layers.tcl \
+	$$(wildcard $(FLOW_DIR)/$(1)/antenna*.tcl),global_route))
+$(eval $(call stage,$(1),route,groute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,$(FLOW_DIR)/route.mk,route))
+$(eval $(call stage,$(1),final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final,$(FLOW_DIR)/route.mk,final))
+
+.PHONY: picture-$(1) routed-picture-$(1)
 picture-$(1): $(FLOW_BUILD)/$(1)/stamps/repair.done
 	cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen DEF=3_6_place_repair_timing.def \
 		LEFS="$$(LEFS_$(1))" IMAGE=$(1)_placed.png \
 		$(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/scripts/picture.tcl > logs/picture.log
+
+routed-picture-$(1): $(FLOW_BUILD)/$(1)/stamps/final.done
+	cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen DEF=6_final.def \
+		LEFS="$$(LEFS_$(1))" IMAGE=$(1)_routed.png \
+		$(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/scripts/picture.tcl > logs/routed_picture.log
 endef
 
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -84,14 +103,21 @@ FLOW_ARGS_tde_top = SYNTH_NETLIST_FILES=$(TOP_NETLIST) GLCM_VIEWS=$(FLOW_BUILD)/
 
 $(eval $(call level_stages,tde_glcm,$(GLCM_NETLIST)))
 
-# Partition views for the top: the abstract, then one timing view a session. They are written from
-# the placed database under the views constraints, which name no library in their driving cells.
+# Partition views for the top: the abstract, then one timing view a session, from the routed
+# database and its extracted parasitics under the views constraints, which name no library in
+# their driving cells. GLCM_VIEWS_FROM = 3_6_place_repair_timing gives early views from the
+# placement, with ideal clocks, for placing the top alone.
+GLCM_VIEWS_FROM ?= 6_final
 GLCM_ABSTRACT = $(FLOW_BUILD)/tde_glcm/stamps/abstract.done
-$(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/repair.done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc
-	cp $(FLOW_BUILD)/tde_glcm/3_6_place_repair_timing.odb $(FLOW_BUILD)/tde_glcm/3_views.odb
-	echo "source $(PROJECT_DIR)/constraints/tde_glcm.views.sdc" > $(FLOW_BUILD)/tde_glcm/3_views.sdc
-	$(call orfs,tde_glcm) ABSTRACT_SOURCE=3_views CORNERS=slow do-generate_abstract
-	$(call orfs,tde_glcm) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract
+GLCM_VIEWS_STAGE = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),final,repair)
+GLCM_VIEWS_DB = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),6_views,3_views)
+$(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc
+	cp $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_FROM).odb $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).odb
+	$(if $(filter 6_final,$(GLCM_VIEWS_FROM)),cp $(FLOW_BUILD)/tde_glcm/6_final.spef $(FLOW_BUILD)/tde_glcm/6_views.spef)
+	echo "source $(PROJECT_DIR)/constraints/tde_glcm.views.sdc" > $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).sdc
+	$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=slow do-generate_abstract > $(FLOW_BUILD)/tde_glcm/logs/abstract_slow.log
+	$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=typ do-generate_abstract > $(FLOW_BUILD)/tde_glcm/logs/abstract_typ.log
+	$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=fast do-generate_abstract > $(FLOW_BUILD)/tde_glcm/logs/abstract_fast.log
 	cp $< $@
 
 $(eval $(call level_stages,tde_top,$(TOP_NETLIST) $(GLCM_ABSTRACT)))
@@ -123,4 +149,12 @@ abstract-glcm: $(GLCM_ABSTRACT)
 place-top: repair-tde_top
 picture-glcm: picture-tde_glcm
 picture-top: picture-tde_top
+
+.PHONY: cts-glcm route-glcm gds-glcm cts-top route-top gds-top
+cts-glcm: cts-tde_glcm
+route-glcm: route-tde_glcm
+gds-glcm: final-tde_glcm routed-picture-tde_glcm
+cts-top: cts-tde_top
+route-top: route-tde_top
+gds-top: final-tde_top routed-picture-tde_top
 FORCE:

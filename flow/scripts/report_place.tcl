@@ -1,8 +1,21 @@
 # utilization (cells and macros over the core) and setup at the slow corner of a placed database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) $::env(REPORT_SDC)
-estimate_parasitics -placement
 set name $::env(REPORT_NAME)
+
+# parasitics: estimated from the placement until the nets are routed in detail
+set stage [string index [file tail $::env(REPORT_DB)] 0]
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage >= 5 && ![string match 5_1* [file tail $::env(REPORT_DB)]]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$name.spef
+  read_spef $::env(OBJECTS_DIR)/$name.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set cell_area 0
@@ -52,4 +65,24 @@ foreach scene {slow fast} {
   }
   puts $report [format "setup at the %s corner: wns %.3f ns, tns %.3f ns" $scene $wns $tns]
 }
+if {$stage >= 4} {
+  foreach scene {slow fast} {
+    set wns 1e9
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] {
+      set wns [expr {min($wns, [get_property $path slack])}]
+    }
+    set tns 0.0
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    puts $report [format "hold at the %s corner: wns %.3f ns, tns %.3f ns" $scene $wns $tns]
+  }
+}
 close $report
+
+if {$stage >= 4} {
+  report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance} > $::env(REPORTS_DIR)/$name.hold.rpt
+  set ::clock_report_name $name
+  source [file join [file dirname [info script]] report_clock.tcl]
+}

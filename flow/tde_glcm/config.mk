@@ -20,3 +20,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PIN_SIDES = * bottom
 export MACRO_ORIENT = *u_bank_test* R0 *u_bank_ref* MX
 export MACRO_ROWS = *u_bank_test* *u_bank_ref*
+
+# route
+export ANTENNA_TCL = $(LEVEL_DIR)/antenna.tcl
+export ANTENNA_CELL = sg13g2_antennanp

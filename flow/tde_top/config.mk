@@ -8,6 +8,7 @@ GLCM_VIEWS ?= $(PROJECT_DIR)/build/flow/tde_glcm
 export ADDITIONAL_LEFS += $(GLCM_VIEWS)/tde_glcm.lef
 export ADDITIONAL_SLOW_LIBS += $(GLCM_VIEWS)/tde_glcm_slow.lib
 export ADDITIONAL_FAST_LIBS += $(GLCM_VIEWS)/tde_glcm_fast.lib
+export ADDITIONAL_TYP_LIBS += $(GLCM_VIEWS)/tde_glcm_typ.lib
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -33,3 +34,28 @@ export PIN_SIDES = pix_* left desc_* right ref_* bottom paddr* top psel top pena
 	rst_n bottom test_mode bottom scan_* bottom
 export MACRO_ORIENT = u_glcm* R0 u_ref_stage.* MX u_linebuf_* MX
 export MACRO_ROWS = u_glcm* u_ref_stage.* u_glcm* u_linebuf_*
+
+# clock tree: each shift group is the branch behind one of the hub's gates, and a
+# partition's sinks count with their arrivals from its own final report
+export PARTITION_MASTER = tde_glcm
+export CLOCK_GROUP_GATES = u_clkctl.u_gate_top.* u_clkctl.g_glcm*
+export BLOCK_CLOCK_REPORTS = $(GLCM_VIEWS)/reports/final.clock.rpt
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export CLOCK_HUB_GATES = u_clkctl.*u_cell
+export CLOCK_TRUNK_STEP = 400
+export CLOCK_TRUNK_CELL = sg13g2_buf_8
+export CLOCK_OFFSET_TCL = $(LEVEL_DIR)/clock_offset.tcl
+export PARTITION_CLOCK_OFFSET_CELL = sg13g2_buf_2
+
+# The partitions' resets cross the band from one register, so the repairs after the tree and
+# the global route keep more in hand here, where sign-off's extraction reads these long wires
+# slower than the flow's.
+export REPAIR_SETUP_MARGIN = 0.25
+
+# route
+export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
+export ANTENNA_TCL = $(LEVEL_DIR)/antenna.tcl
+export ANTENNA_CELL = sg13g2_antennanp
+
+# finish
+export ADDITIONAL_GDS += $(GLCM_VIEWS)/6_final.gds

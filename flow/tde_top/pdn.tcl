@@ -24,7 +24,8 @@ set spacing [expr {$pitch / 2.0 - $width}]
 
 # top metal first: a VDD strap over each partition VDD pin, 10 um inside the partition's west
 # edge, and VSS halfway between; a ring in the margins; a pair of east-west straps along the
-# band's north edge, in the margin that has no rows. An east-west TopMetal1 strap over the rows
+# band's north edge, in the margin that has no rows, 6 um above the band so that they clear
+# the TopMetal1 pads of the rail stacks on its top row. An east-west TopMetal1 strap over the rows
 # would cut every rail of the other net under it off its stacks, so the band has none inside.
 set offset [expr {$::env(SIDE_MARGIN) + 10.0 - $width / 2 - $core_llx}]
 set offset [expr {$offset - floor($offset / $pitch) * $pitch}]
@@ -36,7 +37,7 @@ add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -
 add_pdn_stripe -grid top -layer TopMetal2 -width $width -pitch $pitch -spacing $spacing \
   -offset $offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal1 -width $band_width -pitch [expr {2 * ($band_width + 2.0)}] -spacing 2.0 \
-  -offset [expr {$band_top + 4.0 - $core_lly}] -starts_with POWER -number_of_straps 1 -extend_to_core_ring
+  -offset [expr {$band_top + 6.0 - $core_lly}] -starts_with POWER -number_of_straps 1 -extend_to_core_ring
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # partitions: vias all along their TopMetal1 pins under the straps

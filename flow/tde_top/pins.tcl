@@ -34,9 +34,10 @@ set centre [expr {$die_width / 2}]
 set apb {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq pclk presetn}
 set_io_pin_constraint -pin_names $apb -region top:[expr {$centre - 50}]-[expr {$centre + 50}]
 
-# core and test clocks at the northeast corner
-set corner [expr {$die_width - $::env(SIDE_MARGIN)}]
-set_io_pin_constraint -pin_names {clk tclk} -region top:[expr {$corner - 30}]-$corner
+# core and test clocks at the northeast corner, over the east margin that the clock trunk
+# runs down
+set margin_west [expr {$die_width - $::env(SIDE_MARGIN)}]
+set_io_pin_constraint -pin_names {clk tclk} -region top:[expr {$margin_west + 20}]-[expr {$die_width - 5}]
 
 # reset, test and scan on the south edge
 set_io_pin_constraint -pin_names {rst_n test_mode scan_en scan_in[*] scan_out[*]} -region bottom:*

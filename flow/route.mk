@@ -1,0 +1,27 @@
+# clock tree
+# The tree step's own repair runs before the port budgets follow the tree, so it is
+# skipped and post_cts.tcl repairs after reading the constraints again. SDC_FILE is
+# cleared by then, so the constraints also go under a name of their own.
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export CLOCK_FANOUT = 8
+export CLOCK_MAX_SKEW = 0.1
+export CTS_ARGS = -sink_clustering_size $(CLOCK_FANOUT) -max_skew $(CLOCK_MAX_SKEW) -apply_ndr none
+# The flow's repair margins are also read by the placement's steps, so these are handed
+# to them inside the hooks of the later stages alone.
+export REPAIR_SETUP_MARGIN = 0.05
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN = 20
+
+# route
+export PRE_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/scripts/route_layers.tcl
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.5
+export ROUTE_ADJUST_UPPER = 0.15
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# finish
+export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
