@@ -146,6 +146,8 @@ module tde_linebuf
     .b_bist_ren(b_bist_ren),
     .b_bist_addr(b_bist_addr),
     .b_bist_din(b_bist_din),
+    .a_read(1'b0),
+    .b_read(1'b0),
     .a_dout(port_a_data),
     .b_dout(read_data),
     .a_data(),

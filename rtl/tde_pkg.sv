@@ -38,6 +38,10 @@ package tde_pkg;
   // collar signature
   localparam logic [15:0] MISR_TAPS = 16'h002D;
 
+  function automatic logic [15:0] misr_step(input logic [15:0] signature, input logic [15:0] slice);
+    return {signature[14:0], 1'b0} ^ (MISR_TAPS & {16{signature[15]}}) ^ slice;
+  endfunction
+
   // features: ten words a partition, five a matrix
   localparam int FEAT_WORDS = 10;
   localparam int DESC_WORDS = 49;

@@ -149,6 +149,8 @@ module tde_ref_stage
     .b_bist_ren(),
     .b_bist_addr(),
     .b_bist_din(),
+    .a_read(1'b0),
+    .b_read(1'b0),
     .a_dout(read_data),
     .b_dout(64'd0),
     .a_data(),
