@@ -2,6 +2,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 

@@ -59,7 +59,13 @@
     "seconds": 40,
     "instance": "dut.u_glcm0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=hazards",
+      "+test=bist",
+      "+test=cases",
+      "+test=apb"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,6 +79,18 @@ if {$target ne ""} {
   puts [format "     utilization %.1f%%" $utilization]
 }
 
+# partition shape: height over width near the target aspect
+set aspect [setting PARTITION_ASPECT]
+if {$aspect ne ""} {
+  set outline [$block getDieArea]
+  set ratio [expr {double([$outline dy]) / [$outline dx]}]
+  set tolerance [setting ASPECT_TOLERANCE 0.1]
+  if {abs($ratio - $aspect) > $tolerance} {
+    miss [format "aspect: %.2f, target %s within %s" $ratio $aspect $tolerance]
+  }
+  pass [format "aspect: %.2f (target %s)" $ratio $aspect]
+}
+
 # keep-outs: no row, and once the cells sit on rows no cell, within the halo of a macro;
 # global placement leaves cells between rows, which the legalizer then keeps out
 set halo [$block micronsToDbu [setting MACRO_HALO 0]]

@@ -1,0 +1,210 @@
+# Project checks of the targets that sign-off does not measure, on the newest layout of
+# each level. Every input can be named on the command line.
+CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD ?= $(CHECKS_PROJECT)/build/checks
+CHECKS_FLOW ?= $(CHECKS_PROJECT)/build/flow
+CHECKS_THREADS ?= 4
+CHECKS_OPENROAD ?= openroad
+CHECKS_STA ?= sta
+CHECKS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+CHECKS_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECKS_RC ?= $(CHECKS_PLATFORM)/setRC.tcl
+CHECKS_CORNERS ?= slow fast
+CHECKS_SCRIPTS := $(CHECKS_PROJECT)/scripts
+CHECKS_CASES := $(CHECKS_PROJECT)/tests/cases
+
+# kit views by corner
+stdcell_corner_slow = slow_1p08V_125C
+stdcell_corner_fast = fast_1p32V_m40C
+stdcell_corner_typ = typ_1p20V_25C
+sram_corner_slow = slow_1p08V_125C
+sram_corner_fast = fast_1p32V_m55C
+sram_corner_typ = typ_1p20V_25C
+CHECKS_SRAMS_tde_glcm = RM_IHPSG13_2P_512x16_c2_bm_bist
+CHECKS_SRAMS_tde_top = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# the partition's abstract and timing views, as the top was built with them
+CHECKS_GLCM_VIEWS ?= $(CHECKS_FLOW)/tde_glcm
+
+# $(1) level, $(2) corner
+checks_libs = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_$(stdcell_corner_$(2)).lib \
+	$(foreach macro,$(CHECKS_SRAMS_$(1)),$(CHECKS_SRAM)/lib/$(macro)_$(sram_corner_$(2)).lib) \
+	$(if $(filter tde_top,$(1)),$(CHECKS_GLCM_VIEWS)/tde_glcm_$(2).lib)
+checks_lefs = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(CHECKS_SRAMS_$(1)),$(CHECKS_SRAM)/lef/$(macro).lef) \
+	$(if $(filter tde_top,$(1)),$(CHECKS_GLCM_VIEWS)/tde_glcm.lef)
+
+# layouts: the stage written last, with the extracted parasitics once routed and
+# estimated ones before
+checks_newest = $(firstword $(shell ls -t $(addprefix $(CHECKS_FLOW)/$(1)/,6_final.def 5_route.def 4_cts.def 3_place.def) 2> /dev/null))
+GLCM_CHECK_DEF ?= $(call checks_newest,tde_glcm)
+TOP_CHECK_DEF ?= $(call checks_newest,tde_top)
+GLCM_CHECK_SPEF ?= $(if $(filter %/6_final.def,$(GLCM_CHECK_DEF)),$(CHECKS_FLOW)/tde_glcm/6_final.spef)
+TOP_CHECK_SPEF ?= $(if $(filter %/6_final.def,$(TOP_CHECK_DEF)),$(CHECKS_FLOW)/tde_top/6_final.spef)
+# chosen once, so that every session of a run reads the same files
+GLCM_CHECK_DEF := $(GLCM_CHECK_DEF)
+TOP_CHECK_DEF := $(TOP_CHECK_DEF)
+GLCM_CHECK_SPEF := $(GLCM_CHECK_SPEF)
+TOP_CHECK_SPEF := $(TOP_CHECK_SPEF)
+checks_def_tde_glcm = $(GLCM_CHECK_DEF)
+checks_def_tde_top = $(TOP_CHECK_DEF)
+checks_spef_tde_glcm = $(GLCM_CHECK_SPEF)
+checks_spef_tde_top = $(TOP_CHECK_SPEF)
+
+# One session of a check script. It prints the figures and misses, keeps the whole log
+# and exits as the script did. $(1) level, $(2) script, $(3) log name, $(4) tool,
+# $(5) settings
+define checks_session
+( mkdir -p $(CHECKS_BUILD)/$(1) && cd $(CHECKS_BUILD)/$(1) && $(5) \
+	$(4) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS_SCRIPTS)/$(2).tcl > $(3).log 2>&1; \
+	result=$$?; grep -E '^(FIGURE|MISS|[a-z_]+: )' $(3).log; \
+	echo "$(1) $(3): exit $$result, log in $(CHECKS_BUILD)/$(1)/$(3).log"; exit $$result )
+endef
+
+# $(1) level
+checks_layout = CHECK_LEFS="$(call checks_lefs,$(1))" CHECK_DEF="$(checks_def_$(1))" \
+	CHECK_RC="$(CHECKS_RC)" CHECK_OUT="$(CHECKS_BUILD)/$(1)"
+# $(1) level, $(2) mode, $(3) corner
+checks_timing = CHECK_LIBS="$(call checks_libs,$(1),$(3))" CHECK_SPEF="$(checks_spef_$(1))" CHECK_CORNER=$(3) \
+	CHECK_SDC="$(CHECKS_PROJECT)/constraints/$(1).$(2).sdc"
+
+.PHONY: checks check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func flat-timing
+.PHONY: flat-netlists checks-bad check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad flat-timing-bad
+
+checks: check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func flat-timing
+checks-bad: check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad flat-timing-bad
+
+# Clock insertion and skew in functional mode, and the shift slots in shift mode. The
+# partition runs first at each corner and leaves its sinks' spread after its clock pin,
+# which the top adds to its arrival at each partition's pin.
+INSERTION_LIMIT ?= 5.1
+SKEW_LIMIT ?= 0.8
+SLOT_SEPARATION ?= 8.0
+CLOCK_SLOTS ?= shift_top shift_glcm0 shift_glcm1 shift_glcm2 shift_glcm3
+checks_limits = INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) SLOT_SEPARATION=$(SLOT_SEPARATION)
+# $(1) level, $(2) mode, $(3) corner, $(4) log name, $(5) more settings
+checks_clocks = $(call checks_session,$(1),check_clocks,$(4),$(CHECKS_OPENROAD),$(call checks_layout,$(1)) \
+	$(call checks_timing,$(1),$(2),$(3)) $(checks_limits) $(5))
+checks_inner = $(CHECKS_BUILD)/tde_glcm/clocks_$(1).txt
+
+check-clocks:
+	@status=0; \
+	$(foreach corner,$(CHECKS_CORNERS),\
+	$(call checks_clocks,tde_glcm,func,$(corner),clocks_func_$(corner),CLOCK_SUMMARY=$(call checks_inner,$(corner))) || status=1; \
+	$(call checks_clocks,tde_top,func,$(corner),clocks_func_$(corner),BLOCK_CLOCKS=$(call checks_inner,$(corner))) || status=1; \
+	$(call checks_clocks,tde_top,shift,$(corner),clocks_shift_$(corner),BLOCK_CLOCKS=$(call checks_inner,$(corner)) \
+		CLOCK_SLOTS="$(CLOCK_SLOTS)") || status=1;) \
+	exit $$status
+
+# One bank's clock 4 ns late fails insertion and skew in the partition, and one
+# partition's clock pin 1 ns late fails the slot after it at the top.
+check-clocks-bad:
+	@$(call checks_clocks,tde_glcm,func,slow,clocks_func_slow_inner,CLOCK_SUMMARY=$(CHECKS_BUILD)/tde_glcm/clocks_bad.txt)
+	@! $(call checks_clocks,tde_glcm,func,slow,clocks_bad,CHECK_EDIT=$(CHECKS_CASES)/clocks_late_bank.tcl)
+	grep -q "^MISS insertion: clk reaches u_bank_test0.u_sram.u_macro/A_CLK" $(CHECKS_BUILD)/tde_glcm/clocks_bad.log
+	grep -q "^MISS skew: clk sinks spread" $(CHECKS_BUILD)/tde_glcm/clocks_bad.log
+	@! $(call checks_clocks,tde_top,shift,slow,clocks_bad,BLOCK_CLOCKS=$(CHECKS_BUILD)/tde_glcm/clocks_bad.txt \
+		CLOCK_SLOTS="$(CLOCK_SLOTS)" CHECK_EDIT=$(CHECKS_CASES)/clocks_late_partition.tcl)
+	grep -q "^MISS slots: shift_glcm2 pulses .* after shift_glcm1" $(CHECKS_BUILD)/tde_top/clocks_bad.log
+
+# Hold repair cells, by the repair's names and the delay cells, against the cell area
+HOLD_AREA_LIMIT ?= 10
+checks_hold = $(call checks_session,$(1),check_hold_buffers,$(2),$(CHECKS_OPENROAD),$(call checks_layout,$(1)) \
+	HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) $(3))
+
+check-hold-buffers:
+	@status=0; \
+	$(call checks_hold,tde_glcm,hold_buffers) || status=1; \
+	$(call checks_hold,tde_top,hold_buffers) || status=1; \
+	exit $$status
+
+check-hold-buffers-bad:
+	@! $(call checks_hold,tde_glcm,hold_buffers_bad,CHECK_EDIT=$(CHECKS_CASES)/hold_buffers_added.tcl)
+	grep -q "^MISS hold: 4[0-9]* cells take" $(CHECKS_BUILD)/tde_glcm/hold_buffers_bad.log
+
+# Plain channels between the partitions at the top
+CHANNEL_LIMIT ?= 40
+checks_channels = $(call checks_session,tde_top,check_channels,$(1),$(CHECKS_OPENROAD),$(call checks_layout,tde_top) \
+	CHANNEL_LIMIT=$(CHANNEL_LIMIT) PARTITION_MASTER=tde_glcm $(2))
+
+check-channels:
+	@$(call checks_channels,channels)
+
+check-channels-bad:
+	@! $(call checks_channels,channels_bad,CHECK_EDIT=$(CHECKS_CASES)/channel_wide.tcl)
+	grep -q "^MISS channels: u_glcm2-u_glcm3 is 60.00 um wide" $(CHECKS_BUILD)/tde_top/channels_bad.log
+	grep -q "^MISS channels: channel_case .* stands in u_glcm0-u_glcm1" $(CHECKS_BUILD)/tde_top/channels_bad.log
+
+# Static IR drop at the typical corner at 1.25 times the power, against each level's
+# share of the drop, which its locked limits give at the workload's power. In shift
+# the scan data toggles in half the shift cycles; the functional power is sign-off's
+# figure for the level. The partition runs first and gives each copy its power.
+IR_SCALE ?= 1.25
+IR_SUPPLY ?= 1.2
+SHIFT_TOGGLE ?= 0.5
+IR_TAPS ?= 6
+checks_limit = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' \
+	$(CHECKS_PROJECT)/signoff/$(1).limits.toml)
+checks_signoff_figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"].get(sys.argv[2], ""))' \
+	$(CHECKS_PROJECT)/build/signoff/$(1)/report.json $(2) 2>/dev/null)
+IR_SHARE_tde_glcm ?= $(call checks_limit,tde_glcm)
+IR_SHARE_tde_top ?= $(call checks_limit,tde_top)
+IR_POWER_MW_tde_glcm ?= $(call checks_signoff_figure,tde_glcm,power_mw)
+IR_POWER_MW_tde_top ?= $(call checks_signoff_figure,tde_top,power_mw)
+checks_taps_tde_top = IR_TAPS=$(IR_TAPS)
+# $(1) level, $(2) mode, $(3) log name, $(4) more settings
+checks_ir = $(call checks_session,$(1),check_ir_shift,$(3),$(CHECKS_OPENROAD),$(call checks_layout,$(1)) \
+	$(call checks_timing,$(1),$(2),typ) IR_MODE=$(2) IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) SHIFT_TOGGLE=$(SHIFT_TOGGLE) \
+	IR_SHARE=$(IR_SHARE_$(1)) IR_POWER_MW=$(IR_POWER_MW_$(1)) $(checks_taps_$(1)) $(4))
+checks_block_power = $(CHECKS_BUILD)/tde_glcm/power_$(1).txt
+
+check-ir-shift:
+	@status=0; \
+	$(call checks_ir,tde_glcm,shift,ir_shift,POWER_SUMMARY=$(call checks_block_power,shift)) || status=1; \
+	$(call checks_ir,tde_top,shift,ir_shift,BLOCK_POWER=$(call checks_block_power,shift)) || status=1; \
+	exit $$status
+
+check-ir-func:
+	@status=0; \
+	$(call checks_ir,tde_glcm,func,ir_func,POWER_SUMMARY=$(call checks_block_power,func)) || status=1; \
+	$(call checks_ir,tde_top,func,ir_func,BLOCK_POWER=$(call checks_block_power,func)) || status=1; \
+	exit $$status
+
+# the top fed at one tap a rail
+check-ir-shift-bad:
+	@$(call checks_ir,tde_glcm,shift,ir_shift_inner,POWER_SUMMARY=$(CHECKS_BUILD)/tde_glcm/power_bad.txt)
+	@! $(call checks_ir,tde_top,shift,ir_shift_bad,BLOCK_POWER=$(CHECKS_BUILD)/tde_glcm/power_bad.txt \
+		CHECK_EDIT=$(CHECKS_CASES)/ir_one_tap.tcl)
+	grep -q "^MISS ir: VDD drops" $(CHECKS_BUILD)/tde_top/ir_shift_bad.log
+	grep -q "^MISS ir: VSS drops" $(CHECKS_BUILD)/tde_top/ir_shift_bad.log
+
+# Flat timing: each level's netlist written from its layout, so that it names every
+# cell of its parasitics, then one session a corner in the timer.
+FLAT_GLCM_DEF ?= $(GLCM_CHECK_DEF)
+FLAT_TOP_DEF ?= $(TOP_CHECK_DEF)
+FLAT_GLCM_SPEF ?= $(GLCM_CHECK_SPEF)
+FLAT_TOP_SPEF ?= $(TOP_CHECK_SPEF)
+FLAT_SDC ?= $(CHECKS_PROJECT)/constraints/tde_top.func.sdc
+FLAT_INSTANCES ?= u_glcm0 u_glcm1 u_glcm2 u_glcm3
+FLAT_BUILD = $(CHECKS_BUILD)/flat
+checks_netlist = $(call checks_session,flat,write_netlist,netlist_$(1),$(CHECKS_OPENROAD),\
+	CHECK_LEFS="$(call checks_lefs,$(1))" CHECK_DEF="$(2)" NETLIST=$(FLAT_BUILD)/$(1).v)
+# $(1) corner, $(2) log name, $(3) more settings
+checks_flat = $(call checks_session,flat,flat_timing,$(2),$(CHECKS_STA),CHECK_CORNER=$(1) FLAT_TOP=tde_top \
+	FLAT_LIBS="$(call checks_libs,tde_glcm,$(1)) $(foreach macro,$(CHECKS_SRAMS_tde_top),$(CHECKS_SRAM)/lib/$(macro)_$(sram_corner_$(1)).lib)" \
+	FLAT_NETLISTS="$(FLAT_BUILD)/tde_glcm.v $(FLAT_BUILD)/tde_top.v" FLAT_SDC="$(FLAT_SDC)" \
+	FLAT_SPEF="$(FLAT_TOP_SPEF)" FLAT_BLOCK_SPEF="$(FLAT_GLCM_SPEF)" FLAT_INSTANCES="$(FLAT_INSTANCES)" $(3))
+
+flat-netlists:
+	@$(call checks_netlist,tde_glcm,$(FLAT_GLCM_DEF))
+	@$(call checks_netlist,tde_top,$(FLAT_TOP_DEF))
+
+flat-timing: flat-netlists
+	@status=0; \
+	$(foreach corner,$(CHECKS_CORNERS),$(call checks_flat,$(corner),flat_$(corner)) || status=1;) \
+	exit $$status
+
+# one buffer on the broadcast into u_glcm2 9 ns slow
+flat-timing-bad: flat-netlists
+	@! $(call checks_flat,slow,flat_bad,CHECK_EDIT=$(CHECKS_CASES)/flat_slow_crossing.tcl)
+	grep -q "^MISS setup: worst slack -" $(CHECKS_BUILD)/flat/flat_bad.log
