@@ -28,6 +28,21 @@ sdc = ["constraints/tde_glcm.bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# the top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Feature values stay below 2^24 in the low half of a word and below 2^28 in the
+# high half (the largest are energy and homogeneity of 4,032 counts), so those
+# bits of every feature word are zero and are tied off.
+[[allow]]
+what = "constant_output"
+names = ["feat_data[24]", "feat_data[25]", "feat_data[26]", "feat_data[27]", "feat_data[28]", "feat_data[29]", "feat_data[30]", "feat_data[31]", "feat_data[60]", "feat_data[61]", "feat_data[62]", "feat_data[63]"]
+reason = "feature values never reach those bits, so the format's high bits are tied to zero"
+
 # Port budgets from the top's floorplan, against the mean clock arrival at the
 # partition's registers. Scan ports and scan_en come straight from the top's
 # pins, so they carry the tester's budget and the band's buffers.

@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, with the commit it was made from. Timing is at the slow corner unless a column says otherwise, setup and hold slack are the worst over all modes that the run timed, and the area is standard-cell area without the memories. A run that decided something has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - R1
+     - before 4f50212
+     - both
+     - synthesis
+     - -0.88 / -1.04
+     - 
+     - 
+     - 
+     - 
+     - 278,184 / 247,320
+     - `synthesis and lane count <r01_synthesis.rst>`_
+   * - R2
+     - 2bc57c8
+     - tde_glcm
+     - placement repair
+     - +0.526
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `first placement <r02_placement.rst>`_
+   * - R2
+     - 2bc57c8
+     - tde_top
+     - placement repair
+     - +0.279
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `first placement <r02_placement.rst>`_
+   * - R3
+     - 94abb84
+     - tde_glcm
+     - GDS, sign-off timing
+     - +0.444
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 
+     - `first routing <r03_first_route.rst>`_
+   * - R3
+     - 94abb84
+     - tde_top
+     - GDS, sign-off timing
+     - -2.868
+     - -107
+     - -0.948
+     - 0
+     - 0
+     - 
+     - `first routing <r03_first_route.rst>`_
+   * - R4
+     - e01b9c1
+     - tde_glcm
+     - full sign-off run
+     - +0.437
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 321,710
+     - `partition sign-off <r04_partition_signoff.rst>`_
