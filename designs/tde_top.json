@@ -81,7 +81,8 @@
       "+test=hazards",
       "+test=bist",
       "+test=cases",
-      "+test=apb"
+      "+test=apb",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

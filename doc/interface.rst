@@ -328,7 +328,7 @@ Resets
    * - both asserted
      - Both effects. After both releases the core takes the reset values of the registers.
 
-The APB domain leaves reset two cycles of `pclk` after `presetn` is released. An APB access may start in the first cycle after the release: `pready` stays low until the domain is out of reset, and an access whose setup phase fell in reset takes one wait state and then completes normally. A data transfer may be offered in the first `clk` cycle after `rst_n` is released, and is taken once ready rises.
+The APB domain leaves reset two cycles of `pclk` after `presetn` is released. An APB access may start in the first cycle after the release. `pready` stays low until the domain is out of reset, and an access that is under way at that moment completes one cycle later, after its wait states. Every later access has none. A data transfer may be offered in the first `clk` cycle after `rst_n` is released, and is taken once ready rises.
 
 Where requests meet
 -------------------

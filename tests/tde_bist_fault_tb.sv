@@ -164,6 +164,7 @@ module tde_bist_fault_tb;
       apb_expect(BIST_FAIL, 32'(1 << (3 + partition)), 32'h7F, "BIST_FAIL");
       for (int k = 0; k < 4; k++)
         apb_access(0, BIST_SIG0 + 12'(4 * k), 0, signatures[k]);
+      $display("BIST_SIG0 to 3: %h %h %h %h", signatures[0], signatures[1], signatures[2], signatures[3]);
       if (signatures[0] != 32'hA0CE_71C6 || signatures[1][15:0] != 16'hA0CE)
         fail($sformatf("top memories' signatures %h %h, not fault-free", signatures[0], signatures[1][15:0]));
       for (int p = 0; p < 4; p++)
