@@ -31,19 +31,27 @@ set_input_delay {*}$top_group -min 0.0 $inputs
 set_output_delay {*}$top_group -max 10.0 $outputs
 set_output_delay {*}$top_group -min 0.0 $outputs
 
-# partition chains, each on its group's shift clock
+# partition chains
+# The tester strobes every chain on clk, from which the shift clocks are cut, and a partition's
+# registers lie inside its macro, where the top reads no arrival. These pins therefore count
+# from clk's mean arrival, as in the layout flow. Each chain moves once a frame, after its
+# group's pulse: data launched on one pulse is captured six clk cycles later and held past it.
+set strobe [at_mean_arrival clk]
 foreach group {0 1 2 3} {
-    set partition [at_mean_arrival shift_glcm$group]
     set chain_in {}
     set chain_out {}
     for {set bit [expr {8 + 8 * $group}]} {$bit < 16 + 8 * $group} {incr bit} {
         lappend chain_in [format {scan_in[%d]} $bit]
         lappend chain_out [format {scan_out[%d]} $bit]
     }
-    set_input_delay {*}$partition -max 10.0 [get_ports $chain_in]
-    set_input_delay {*}$partition -min 0.0 [get_ports $chain_in]
-    set_output_delay {*}$partition -max 10.0 [get_ports $chain_out]
-    set_output_delay {*}$partition -min 0.0 [get_ports $chain_out]
+    set_input_delay {*}$strobe -max 10.0 [get_ports $chain_in]
+    set_input_delay {*}$strobe -min 0.0 [get_ports $chain_in]
+    set_output_delay {*}$strobe -max 10.0 [get_ports $chain_out]
+    set_output_delay {*}$strobe -min 0.0 [get_ports $chain_out]
+    set_multicycle_path -setup -start 6 -from [get_ports $chain_in] -to [get_clocks shift_glcm$group]
+    set_multicycle_path -hold -start 5 -from [get_ports $chain_in] -to [get_clocks shift_glcm$group]
+    set_multicycle_path -setup -end 6 -from [get_clocks shift_glcm$group] -to [get_ports $chain_out]
+    set_multicycle_path -hold -end 5 -from [get_clocks shift_glcm$group] -to [get_ports $chain_out]
 }
 
 source [file join $here tde_top.async.sdc]
