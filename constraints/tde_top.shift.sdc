@@ -36,6 +36,7 @@ set_output_delay {*}$top_group -min 0.0 $outputs
 # registers lie inside its macro, where the top reads no arrival. These pins therefore count
 # from clk's mean arrival, as in the layout flow. Each chain moves once a frame, after its
 # group's pulse: data launched on one pulse is captured six clk cycles later and held past it.
+# The scan shift simulation of every chain with the staggered clocks checks this (scan-shift-top).
 set strobe [at_mean_arrival clk]
 foreach group {0 1 2 3} {
     set chain_in {}
