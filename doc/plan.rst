@@ -214,6 +214,8 @@ The four partitions stand in a row along the north part of the die, each a portr
 
 At 52% the partition leaves about 306,000 um2 for its cells, about 21 um2 a cell. Utilization is standard-cell and macro area over core area, measured after global placement and before timing repair.
 
+The floorplan script sizes the partition from its netlist: the cell area after the scan swap, with 7% for the buffers that global placement adds, and the banks, at 52% and 1:1.5, with the width rounded to the 40 um strap pitch so that every copy lines up with the top's straps. At the netlist of 16,262 cells the partition is 920 x 1,416 um (1:1.54), it measures 52.2% after global placement, and the die is 3,880 x 1,896 um.
+
 Test pixels enter at the west end of the band, the reference enters on the south edge beside the staging memory, and the descriptor leaves at the east end. The band's memories face their pins north into the logic. The APB pins sit on the north edge over the middle channel, which carries the APB wires down to the register block in the middle of the band. The test and reset pins sit on the south edge.
 
 Inside a partition the four banks keep their own orientation (R0 or MX), because their Metal4 supply stripes run north and south and only horizontal Metal5 straps cross them. They stand in two rows of two: the test matrix's banks along the north edge with pins facing south, and the reference matrix's banks below them with pins facing north, so that one logic band between the rows holds the pending tables, the bank pipelines and the BIST collars. The sweep lanes, result registers and port logic sit in the south part next to the ports, reached past the sides of the lower row. All partition ports lie on its south edge, facing the band.
