@@ -372,9 +372,17 @@ def main():
 
     # group clocks in test mode
     gates = dict(item.split("=", 1) for item in options.group_gate)
+
+    # functional clock gates pass the clock in shift, since their test enable is scan_en
+    def group_source(level, net):
+        source = level.clock_source(net)
+        while source[0] == "gate" and source[1] not in gates.values():
+            source = level.clock_source(level.net(source[1], "CLK"))
+        return source
+
     for group, gate in gates.items():
         if group == "top":
-            clocks = {top.clock_source(clock) for chain in chains if chain["group"] == 0
+            clocks = {group_source(top, clock) for chain in chains if chain["group"] == 0
                       for name, clock, leaf, owner in chain["flops"] if owner is top}
         else:
             clocks = {top.clock_source(top.net(group, "clk"))}
