@@ -68,6 +68,12 @@ to = ["u_clkctl.frame_toggle"]
 modes = ["func", "bist"]
 reason = "the core reset clears the shift frame toggle, whose clock tclk runs only in shift mode, where the reset comes from its pin"
 
+# The partition ties these feature bits to zero, so its timing view has no arc for them.
+[[crossing]]
+scheme = "static"
+from = ["u_glcm*.feat_data[24]", "u_glcm*.feat_data[25]", "u_glcm*.feat_data[26]", "u_glcm*.feat_data[27]", "u_glcm*.feat_data[28]", "u_glcm*.feat_data[29]", "u_glcm*.feat_data[30]", "u_glcm*.feat_data[31]", "u_glcm*.feat_data[60]", "u_glcm*.feat_data[61]", "u_glcm*.feat_data[62]", "u_glcm*.feat_data[63]"]
+reason = "feature bits above the widest value of each half word, tied to zero inside the partition"
+
 # APB and shift frame crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -79,3 +85,9 @@ reason = "handshake requests and acknowledges, the domains' state flags and the 
 scheme = "qualified"
 from = ["u_apb_regs.u_config.hold", "u_apb_regs.u_status.hold"]
 reason = "handshake data, held from the request until the acknowledge returns and taken on the synchronized request"
+
+# APB transfers are word-aligned, and no register is wider than 16 bits
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the byte address bits of word-aligned accesses and the upper half of the write data, which no register holds"
