@@ -45,8 +45,10 @@ ci-early: global-tde_glcm synth-top
 	$(SIGNOFF) run signoff/tde_glcm.toml --early $(FLOW_BUILD)/tde_glcm/3_3_place_gp.def
 	$(SIGNOFF) run signoff/tde_top.toml --early build/synth/tde_top/synth.v
 
+# the check on the placed partition, and on a copy with a turned bank and a pin on the wrong edge, which it must reject
 ci-floorplan: global-tde_glcm
 	$(MAKE) check-floorplan-glcm
+	$(MAKE) check-floorplan-bad
 
 bench:
 	$(SIGNOFF) run signoff/tde_top.toml --only lock,design,bench

@@ -50,10 +50,13 @@ set apb_registers [all_registers -clock pclk]
 set core_registers [lmap cell [all_registers -clock clk] { if {$cell in $apb_registers} continue; set cell }]
 set core_scan_data [get_pins -quiet -of_objects $core_registers -filter "lib_pin_name == SCD"]
 set apb_scan_data [get_pins -quiet -of_objects $apb_registers -filter "lib_pin_name == SCD"]
-set link_sources [lmap cell [get_cells -quiet -of_objects [get_fanin -to $apb_scan_data -startpoints_only -flat]] {
-    if {$cell ni $core_registers} continue
-    set cell
-}]
+set link_sources {}
+if {[llength $apb_scan_data]} {
+    set link_sources [lmap cell [get_cells -quiet -of_objects [get_fanin -to $apb_scan_data -startpoints_only -flat]] {
+        if {$cell ni $core_registers} continue
+        set cell
+    }]
+}
 if {[llength $core_scan_data]} {
     set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to $core_scan_data
     set_false_path -hold -from [get_clocks pclk] -to $core_scan_data
