@@ -3,6 +3,8 @@ Runs
 
 Each row is one run of the flow or of the sign-off command, with the commit it was made from. Timing is at the slow corner unless a column says otherwise, setup and hold slack are the worst over all modes that the run timed, and the area is standard-cell area without the memories. A run that decided something has a record in this folder.
 
+The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -83,3 +85,14 @@ Each row is one run of the flow or of the sign-off command, with the commit it w
      - 0
      - 321,710
      - `partition sign-off <r04_partition_signoff.rst>`_
+   * - R5
+     - e01b9c1
+     - tde_glcm
+     - full sign-off run, SIGNOFF PASS
+     - +0.437
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 321,708
+     - `partition signed off <r05_partition_pass.rst>`_
