@@ -96,3 +96,14 @@ The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a repo
      - 0
      - 321,708
      - `partition signed off <r05_partition_pass.rst>`_
+   * - R6
+     - bda5bca
+     - tde_top
+     - full sign-off run, stopped in DRC
+     - -0.252
+     - -0.45
+     - met
+     - 0
+     - 0 (router)
+     - 316,905
+     - `top sign-off <r06_top_signoff.rst>`_

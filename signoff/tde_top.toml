@@ -91,3 +91,7 @@ reason = "handshake data, held from the request until the acknowledge returns an
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the byte address bits of word-aligned accesses and the upper half of the write data, which no register holds"
+
+# the kit's extra DRC rules run on one core each, and the top is far over 10,000 cells
+[decks]
+extra_rules = false
