@@ -13,16 +13,17 @@ all: handoff
 
 # hand-off views of both levels
 HANDOFF := build/handoff
-handoff: gds-glcm abstract-glcm gds-top
+handoff: gds-glcm abstract-glcm gds-top eco-top
 	mkdir -p $(HANDOFF)/tde_glcm $(HANDOFF)/tde_top
 	cp $(FLOW_BUILD)/tde_glcm/6_final.gds $(FLOW_BUILD)/tde_glcm/6_final.v $(FLOW_BUILD)/tde_glcm/6_final.spef \
 		$(FLOW_BUILD)/tde_glcm/tde_glcm.lef $(FLOW_BUILD)/tde_glcm/tde_glcm_*.lib $(HANDOFF)/tde_glcm/
 	cp constraints/tde_glcm.*.sdc $(HANDOFF)/tde_glcm/
-	cp $(FLOW_BUILD)/tde_top/6_final.gds $(FLOW_BUILD)/tde_top/6_final.v $(FLOW_BUILD)/tde_top/6_final.spef $(HANDOFF)/tde_top/
+	cp $(FLOW_BUILD)/tde_top/eco/6_final.gds $(FLOW_BUILD)/tde_top/eco/6_final.v $(FLOW_BUILD)/tde_top/eco/6_final.spef \
+		$(HANDOFF)/tde_top/
 	cp constraints/tde_top.*.sdc $(HANDOFF)/tde_top/
 
 # every level from its sources to GDS, the sign-off command on each, then the own checks on the final layouts
-FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/6_final.v
+FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/eco/6_final.v
 signoff: handoff
 	$(SIGNOFF) run signoff/tde_glcm.toml
 	$(SIGNOFF) run signoff/tde_top.toml
@@ -33,7 +34,7 @@ signoff: handoff
 ci: ci-function ci-flow ci-eqcheck ci-early ci-floorplan
 
 ci-function:
-	$(SIGNOFF) run signoff/tde_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/tde_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/tde_glcm.toml --only lock,design
 
 ci-flow: global-tde_glcm

@@ -58,7 +58,8 @@ $(eval $(call stage,$(1),floorplan,synth,do-2_1_floorplan,2_1_floorplan,$(FLOW_D
 $(eval $(call stage,$(1),macros,floorplan,do-2_2_floorplan_macro,2_2_floorplan_macro,$(FLOW_DIR)/$(1)/macro_place.tcl))
 $(eval $(call stage,$(1),rows,macros,do-2_3_floorplan_tapcell,2_3_floorplan_tapcell,$(FLOW_DIR)/$(1)/rows.tcl))
 $(eval $(call stage,$(1),grid,rows,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,2_floorplan,$(wildcard $(FLOW_DIR)/$(1)/pdn.tcl $(FLOW_DIR)/$(1)/taps.tcl)))
-$(eval $(call stage,$(1),stitch,grid,do-3_1_place_gp_skip_io,3_1_place_gp_skip_io,$(FLOW_DIR)/scripts/scan_stitch.tcl))
+$(eval $(call stage,$(1),stitch,grid,do-3_1_place_gp_skip_io,3_1_place_gp_skip_io,$(FLOW_DIR)/scripts/scan_stitch.tcl \
+	$$(wildcard $(FLOW_DIR)/$(1)/scan_*.tcl)))
 $(eval $(call stage,$(1),pins,stitch,do-3_2_place_iop,3_2_place_iop,$(FLOW_DIR)/$(1)/pins.tcl))
 $(eval $(call stage,$(1),global,pins,do-3_3_place_gp,3_3_place_gp,$(FLOW_DIR)/scripts/report_place.tcl \
 	$(FLOW_DIR)/scripts/check_flow.tcl $(FLOW_DIR)/scripts/port_buffers.tcl,global_place))
@@ -121,6 +122,52 @@ $(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJE
 	cp $< $@
 
 $(eval $(call level_stages,tde_top,$(TOP_NETLIST) $(GLCM_ABSTRACT)))
+
+# ECO of the routed top on sign-off's parasitics. These come from sign-off's extraction of
+# 6_final in a folder of its own, and are copied out of it, because every run empties its
+# folder. The ECO writes 6_1_fill in eco/, where the final stage's report and GDS merge then
+# write its database, DEF, netlist, SPEF and GDS as 6_final.
+include $(FLOW_DIR)/eco.mk
+SIGNOFF ?= signoff
+ECO_DIR = $(FLOW_BUILD)/tde_top/eco
+SIGNOFF_ROUTE_OUT ?= $(PROJECT_DIR)/build/signoff/tde_top_route
+SIGNOFF_PARASITICS ?= $(SIGNOFF_ROUTE_OUT)/parasitics
+ECO_PARASITICS_DIR ?= $(FLOW_BUILD)/tde_top/signoff_parasitics
+eco_spef = $(ECO_PARASITICS_DIR)/$(lastword $(subst :, ,$(1))).spef
+orfs_eco = $(call orfs,tde_top) RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports \
+	OBJECTS_DIR=$(ECO_DIR)/objects
+
+$(FLOW_BUILD)/tde_top/stamps/route_parasitics.done: $(FLOW_BUILD)/tde_top/stamps/final.done
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tde_top.toml -D layout=6_final --only parasitics --out $(SIGNOFF_ROUTE_OUT)
+	cp $< $@
+
+$(ECO_PARASITICS_DIR)/%.spef: $(FLOW_BUILD)/tde_top/stamps/route_parasitics.done
+	mkdir -p $(@D)
+	cp $(SIGNOFF_PARASITICS)/$*.spef $@
+
+ECO_INPUTS = $(FLOW_DIR)/eco.mk $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/report_place.tcl \
+	$(foreach corner,$(ECO_CORNERS),$(call eco_spef,$(corner)))
+$(FLOW_BUILD)/tde_top/stamps/eco.key: $(FLOW_BUILD)/tde_top/stamps/final.done $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@cat $(FLOW_DIR)/common.mk $(FLOW_DIR)/tde_top/config.mk $(ECO_INPUTS) $(FLOW_BUILD)/tde_top/stamps/final.done \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/tde_top/stamps/eco.done: $(FLOW_BUILD)/tde_top/stamps/eco.key
+	mkdir -p $(ECO_DIR)/logs
+	cp $(FLOW_BUILD)/tde_top/6_final.sdc $(ECO_DIR)/6_1_fill.sdc
+	cp $(FLOW_BUILD)/tde_top/6_final.sdc $(ECO_DIR)/6_final.sdc
+	$(call orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=../6_final \
+		ECO_PARASITICS="$(foreach corner,$(ECO_CORNERS),$(firstword $(subst :, ,$(corner))) $(call eco_spef,$(corner)))" \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_BUFFER_ROUNDS=$(ECO_BUFFER_ROUNDS) > /dev/null
+	$(call orfs_eco) do-6_report do-gds > $(ECO_DIR)/logs/finish.log
+	$(call orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_eco \
+		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_NAME=eco > /dev/null
+	cp $< $@
+
+.PHONY: eco-top
+eco-top: $(FLOW_BUILD)/tde_top/stamps/eco.done
 
 # Floorplan and scan check on a placed level, by default after global placement as in CI.
 # The partition's chain lengths go to the top's check, which balances over all chains.

@@ -35,12 +35,12 @@ checks_lefs = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13
 	$(if $(filter tde_top,$(1)),$(CHECKS_GLCM_VIEWS)/tde_glcm.lef)
 
 # layouts: the stage written last, with the extracted parasitics once routed and
-# estimated ones before
-checks_newest = $(firstword $(shell ls -t $(addprefix $(CHECKS_FLOW)/$(1)/,6_final.def 5_route.def 4_cts.def 3_place.def) 2> /dev/null))
+# estimated ones before, and the top's ECO output where it exists
+checks_newest = $(firstword $(shell ls -t $(addprefix $(CHECKS_FLOW)/$(1)/,eco/6_final.def 6_final.def 5_route.def 4_cts.def 3_place.def) 2> /dev/null))
 GLCM_CHECK_DEF ?= $(call checks_newest,tde_glcm)
 TOP_CHECK_DEF ?= $(call checks_newest,tde_top)
-GLCM_CHECK_SPEF ?= $(if $(filter %/6_final.def,$(GLCM_CHECK_DEF)),$(CHECKS_FLOW)/tde_glcm/6_final.spef)
-TOP_CHECK_SPEF ?= $(if $(filter %/6_final.def,$(TOP_CHECK_DEF)),$(CHECKS_FLOW)/tde_top/6_final.spef)
+GLCM_CHECK_SPEF ?= $(if $(filter %/6_final.def,$(GLCM_CHECK_DEF)),$(GLCM_CHECK_DEF:.def=.spef))
+TOP_CHECK_SPEF ?= $(if $(filter %/6_final.def,$(TOP_CHECK_DEF)),$(TOP_CHECK_DEF:.def=.spef))
 # chosen once, so that every session of a run reads the same files
 GLCM_CHECK_DEF := $(GLCM_CHECK_DEF)
 TOP_CHECK_DEF := $(TOP_CHECK_DEF)

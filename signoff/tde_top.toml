@@ -4,11 +4,13 @@ design = "designs/tde_top.json"
 [vars]
 flow = "build/flow/tde_top"
 glcm = "build/flow/tde_glcm"
+# the routed top after its ECO; -D layout=6_final reads the layout before it
+layout = "eco/6_final"
 
 [files]
 synth = "build/synth/tde_top/synth.v"
-def = "$flow/6_final.def"
-gds = "$flow/6_final.gds"
+def = "$flow/$layout.def"
+gds = "$flow/$layout.gds"
 
 [[mode]]
 name = "func"

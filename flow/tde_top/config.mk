@@ -25,8 +25,10 @@ export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# scan: the clock controller's slot counter and gate enables stay out of the chains
+# scan: the clock controller's slot counter and gate enables stay out of the chains, and the
+# constraints are read again after stitching
 export SCAN_EXCLUDE = u_clkctl.*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_constraints.tcl
 
 # targets of the floorplan check
 export PIN_SIDES = pix_* left desc_* right ref_* bottom paddr* top psel top penable top pwrite top \

@@ -1,0 +1,11 @@
+# ECO on the routed top, timed on sign-off's parasitics
+# Sign-off's extraction read the APB paths of the middle channel about 0.2 ns slower than
+# the flow's, and slack in this session came within 25 ps of sign-off's, so the repair keeps
+# 0.1 ns of setup in hand. Hold is only mended where the edits take an end below 0.02 ns.
+ECO_SETUP_MARGIN = 0.1
+ECO_HOLD_MARGIN = 0.02
+ECO_BUFFER_CELL = sg13g2_buf_4
+ECO_BUFFER_ROUNDS = 3
+
+# the flow's corners and the sign-off corners whose parasitics they take
+ECO_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
