@@ -166,8 +166,12 @@ $(FLOW_BUILD)/tde_top/stamps/eco.done: $(FLOW_BUILD)/tde_top/stamps/eco.key
 		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_NAME=eco > /dev/null
 	cp $< $@
 
-.PHONY: eco-top
+.PHONY: eco-top eco-picture-top
 eco-top: $(FLOW_BUILD)/tde_top/stamps/eco.done
+
+eco-picture-top: $(FLOW_BUILD)/tde_top/stamps/eco.done
+	cd $(ECO_DIR) && QT_QPA_PLATFORM=offscreen DEF=6_final.def LEFS="$(LEFS_tde_top)" IMAGE=tde_top_eco.png \
+		$(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/scripts/picture.tcl > logs/picture.log
 
 # Floorplan and scan check on a placed level, by default after global placement as in CI.
 # The partition's chain lengths go to the top's check, which balances over all chains.
