@@ -55,6 +55,7 @@ foreach bterm [$block getBTerms] {
 pass "routing: signals up to $expected_layer"
 
 # utilization: cells and macros over the core
+# The top's core is the band alone, so a partition beside it counts only where it overlaps.
 set core [$block getCoreArea]
 set cell_area 0.0
 set macros {}
@@ -64,7 +65,12 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
   if {![$master isFiller]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set cell_area [expr {$cell_area + double($dx) * $dy}]
+    }
   }
 }
 set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]
