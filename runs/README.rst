@@ -5,6 +5,8 @@ Each row is one run of the flow or of the sign-off command, with the commit it w
 
 The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a report, a review or a failing test.
 
+Both levels are signed off by run R7 (SIGNOFF PASS at each level). Open at both levels: the kit's density rules, which the sign-off command did not check, and the top's extra DRC rules, which its configuration leaves out at this size. The flat IR run through the partitions' grids is described in the Garrya-TDE plan, section Power.
+
 .. list-table::
    :header-rows: 1
 
@@ -107,3 +109,25 @@ The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a repo
      - 0 (router)
      - 316,905
      - `top sign-off <r06_top_signoff.rst>`_
+   * - R7
+     - f8fb64c
+     - tde_glcm
+     - full sign-off run, SIGNOFF PASS
+     - +0.437
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 321,708
+     - `both levels signed off <r07_both_signed_off.rst>`_
+   * - R7
+     - f8fb64c, run at 44d1c2c
+     - tde_top
+     - ECO, full sign-off run, SIGNOFF PASS
+     - +0.233
+     - 0
+     - +0.066
+     - 0
+     - 0 (main rules)
+     - 313,113
+     - `both levels signed off <r07_both_signed_off.rst>`_
