@@ -71,8 +71,8 @@ checks_timing = CHECK_LIBS="$(call checks_libs,$(1),$(3))" CHECK_SPEF="$(checks_
 .PHONY: checks check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func flat-timing
 .PHONY: flat-netlists checks-bad check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad flat-timing-bad
 
-checks: check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func flat-timing
-checks-bad: check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad flat-timing-bad
+checks: check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func check-ir-flat flat-timing
+checks-bad: check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad check-ir-flat-bad flat-timing-bad
 
 # Clock insertion and skew in functional mode, and the shift slots in shift mode. The
 # partition runs first at each corner and leaves its sinks' spread after its clock pin,
@@ -208,3 +208,42 @@ flat-timing: flat-netlists
 flat-timing-bad: flat-netlists
 	@! $(call checks_flat,slow,flat_bad,CHECK_EDIT=$(CHECKS_CASES)/flat_slow_crossing.tcl)
 	grep -q "^MISS setup: worst slack -" $(CHECKS_BUILD)/flat/flat_bad.log
+
+# Static IR drop of both levels together. Every partition copy's cells and supply grid are
+# drawn into the top and fed at the top's taps alone, and the drop is held to the
+# specification's 2% per rail at 1.25 times the power. The partition runs first and gives
+# each of its cells its power and its own drop, which splits the flat drop between the
+# levels. The top's own cells take the top's sign-off figure less its partitions, or the
+# partition's figure until the top has one.
+IR_FLAT_LIMIT ?= 2.0
+checks_recorded = $(shell awk -F, '$$1 == "$(1)" && $$2 == "$(2)" {print $$3}' $(CHECKS_PROJECT)/runs/signoff.csv)
+IR_FLAT_POWER_MW ?= $(call checks_recorded,tde_glcm,power_mw)
+IR_FLAT_TOP_POWER_MW ?= $(call checks_recorded,tde_top,power_mw)
+FLAT_IR_BUILD = $(CHECKS_BUILD)/flat_ir
+# $(1) step, $(2) power list, $(3) log name
+checks_ir_settings = FLAT_STEP=$(1) IR_RUN=$(3) CHECK_OUT=$(FLAT_IR_BUILD) POWER_LIST=$(FLAT_IR_BUILD)/$(2) \
+	IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_POWER_MW=$(IR_FLAT_POWER_MW) CHECK_RC="$(CHECKS_RC)"
+# $(1) log name, $(2) power list
+checks_ir_partition = $(call checks_session,flat_ir,check_ir_flat,$(1),$(CHECKS_OPENROAD),\
+	CHECK_LEFS="$(call checks_lefs,tde_glcm)" CHECK_DEF="$(GLCM_CHECK_DEF)" $(call checks_timing,tde_glcm,func,typ) \
+	$(call checks_ir_settings,partition,$(2),$(1)))
+# $(1) log name, $(2) power list, $(3) more settings
+checks_ir_flat = $(call checks_session,flat_ir,check_ir_flat,$(1),$(CHECKS_OPENROAD),\
+	CHECK_LEFS="$(call checks_lefs,tde_top) $(foreach macro,$(CHECKS_SRAMS_tde_glcm),$(CHECKS_SRAM)/lef/$(macro).lef)" \
+	CHECK_DEF="$(TOP_CHECK_DEF)" $(call checks_timing,tde_top,func,typ) $(call checks_ir_settings,flat,$(2),$(1)) \
+	BLOCK_LEFS="$(call checks_lefs,tde_glcm)" BLOCK_DEF="$(GLCM_CHECK_DEF)" PARTITION_MASTER=tde_glcm \
+	TOP_POWER_MW=$(IR_FLAT_TOP_POWER_MW) IR_TAPS=$(IR_TAPS) IR_FLAT_LIMIT=$(IR_FLAT_LIMIT) \
+	IR_SHARE_PARTITION=$(IR_SHARE_tde_glcm) IR_SHARE_TOP=$(IR_SHARE_tde_top) $(3))
+
+.PHONY: check-ir-flat check-ir-flat-bad
+
+check-ir-flat:
+	@$(call checks_ir_partition,partition,power_partition.txt)
+	@$(call checks_ir_flat,flat,power_partition.txt)
+
+# the flat top fed at one tap a rail
+check-ir-flat-bad:
+	@$(call checks_ir_partition,partition_bad,power_bad.txt)
+	@! $(call checks_ir_flat,flat_bad,power_bad.txt,CHECK_EDIT=$(CHECKS_CASES)/ir_one_tap.tcl)
+	grep -q "^MISS ir: VDD drops" $(FLAT_IR_BUILD)/flat_bad.log
+	grep -q "^MISS ir: VSS drops" $(FLAT_IR_BUILD)/flat_bad.log
