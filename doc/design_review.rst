@@ -76,4 +76,4 @@ The plan was reviewed before design work started, from the requirements and the 
      - high
      - TopMetal2 straps crossing the partitions' north-south TopMetal1 straps run east and west, so current from the north and south taps flows through the partitions' metal, which neither level's IR budget holds.
      - TopMetal2 runs north and south directly above the partitions' same-net TopMetal1 straps; the taps are joined on TopMetal1 in the margins and the band.
-     - top power grid script; a flat IR run (open until the first full pass)
+     - top power grid script; ``make check-ir-flat``, the flat IR run through the partitions' grids (0.75% worst, run R7)

@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command, with the commit it w
 
 The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a report, a review or a failing test.
 
-Both levels are signed off by run R7 (SIGNOFF PASS at each level). Open at both levels: the kit's density rules, which the sign-off command did not check, and the top's extra DRC rules, which its configuration leaves out at this size. The flat IR run through the partitions' grids is described in the Garrya-TDE plan, section Power.
+Both levels are signed off by run R7 (SIGNOFF PASS at each level). Open at both levels: the kit's density rules, which the sign-off command did not check, and the top's extra DRC rules, which its configuration leaves out at this size. The flat IR run through the partitions' grids, in the functional workload only, gives 0.75% at worst (Garrya-TDE plan, section Power).
 
 .. list-table::
    :header-rows: 1
