@@ -63,6 +63,6 @@ and top::
 
 The partition's figures equal R5's to the last digit. The runs wrote the top's row of runs/signoff.csv with `--record`.
 
-Own checks on these layouts: clock insertion 3.798 ns and skew 0.360 ns at the top (1.167 and 0.155 ns in the partition), shift slot separation at least 8.030 ns, hold buffers 1.63% and 0.68% of cell area, channels 40 um with no cells, static IR at 1.25 times the power 0.59% (functional) and 0.52% (shift) at the top, and flat through the partitions' grids 0.72% on VDD and 0.75% on VSS (functional, limit 2%), flat timing met at both corners (setup +0.484 ns and hold +0.074 ns on the flow's extraction), scan shift through all 40 chains and the four-state reset check on both final netlists, and the BIST fault bench in each partition.
+Own checks on these layouts: clock insertion 3.798 ns and skew 0.360 ns at the top (1.167 and 0.155 ns in the partition), shift slot separation at least 8.030 ns, hold buffers 1.63% and 0.68% of cell area, channels 40 um with no cells, static IR at 1.25 times the power 0.59% (functional) and 0.52% (shift) at the top, and flat through the partitions' grids 0.72% on VDD and 0.75% on VSS (functional, limit 2%), flat timing met at both corners (setup +0.484 ns and hold +0.074 ns on the flow's extraction), scan shift through all 40 chains and the four-state reset check on both final netlists, and the BIST fault bench in each partition. The kit's antenna deck, with a driver counted only where a diode joins it on its own net, found no violation in the top's GDS (run outside sign-off with KLayout, 25 minutes on one core).
 
-Not checked: the kit's density rules at either level and its extra rules at the top, the insides of the memories and of the partition in the top's DRC and LVS (the partition is judged at its own level), the antenna rules of the kit's stricter deck on the top's GDS, and the flat IR run in shift.
+Not checked: the kit's density rules at either level and its extra rules at the top, the insides of the memories and of the partition in the top's DRC and LVS (the partition is judged at its own level), and the flat IR run in shift.
