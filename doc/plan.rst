@@ -227,7 +227,7 @@ Supply enters at three taps per rail on TopMetal2 on the north edge and three on
 
 The IR drop limit of 2% per rail holds at 1.25 times the power of the heaviest functional workload. Static drop scales with current, so the limit is shared out as 1.0% for the top and 0.6% for the partition at 1.0 times that workload's power, since the drops of the two levels add (1.6% x 1.25 = 2.0%). The same split holds in shift with scan data toggling at 50%.
 
-Each level's own check leaves out the current that the top's grid carries through the partitions' straps, so the drop is also computed flat (``make check-ir-flat``). Every partition's cells and supply wires are drawn into the top, each cell takes its share of 1.25 times its level's sign-off power, and the solver feeds both rails at the top's six taps alone. On the layouts of run R7 the worst drop is 0.72% on VDD and 0.75% on VSS, under the 2% limit. Of the drop at a partition's cells, at most 0.10% arises in the partition's own grid, within its 0.75% share at 1.25 times. The flat run covers the functional workload only; shift is checked at each level alone.
+Each level's own check leaves out the current that the top's grid carries through the partitions' straps, so the drop is also computed flat (``make check-ir-flat``). Every partition's cells and supply wires are drawn into the top, each cell takes its share of 1.25 times its level's sign-off power, and the solver feeds both rails at the top's six taps alone. On the layouts of run R7 the worst drop is 0.72% on VDD and 0.75% on VSS, under the 2% limit. Of the drop at a partition's cells, at most 0.10% arises in the partition's own grid, within its 0.75% share at 1.25 times. The two levels' own checks at the same power add up to 0.06 to 0.08 points less than the flat run, which is therefore the figure held to the limit, and the split between the levels is approximate, because it takes each cell's drop in the partition's run alone as its own part. The flat run covers the functional workload only, and shift is checked at each level alone.
 
 Test
 ----
