@@ -4,10 +4,11 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tests/tests.mk
+include scripts/correlate.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: all handoff signoff ci ci-function ci-flow ci-eqcheck ci-early ci-floorplan bench model cases
+.PHONY: all handoff signoff ci ci-function ci-flow ci-equivalence ci-early ci-floorplan bench model cases
 
 all: handoff
 
@@ -31,7 +32,7 @@ signoff: handoff
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS)
 
 # the test command of the repository, run by CI on every landing
-ci: ci-function ci-flow ci-eqcheck ci-early ci-floorplan
+ci: ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 ci-function:
 	$(SIGNOFF) run signoff/tde_top.toml --only lock,design,bench,coverage,mutants
@@ -39,7 +40,7 @@ ci-function:
 
 ci-flow: global-tde_glcm
 
-ci-eqcheck: global-tde_glcm
+ci-equivalence: global-tde_glcm
 	$(MAKE) equiv-glcm GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/3_3_place_gp.v
 
 ci-early: global-tde_glcm synth-top

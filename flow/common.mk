@@ -10,6 +10,12 @@ export SDC_FILE = $(WORK_HOME)/constraints.sdc
 
 # corners
 export CORNERS = slow fast
+
+# Parasitics: the estimates take layer values fitted to sign-off's extraction of routed
+# layouts, and the vias' resistance of the technology LEF, which the platform's settings
+# put a tenth as high. Sign-off scales one extraction's capacitance for each corner.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export EXTRACTION_CORNER_SCALES = slow 1.12 fast 0.88
 export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_SLOW_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)

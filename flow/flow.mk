@@ -27,7 +27,7 @@ report_sdc = $(if $(filter 3_place 3_6%,$(1)),3_place.sdc,$(if $(filter 4_cts 5_
 define stage
 $(FLOW_BUILD)/$(1)/stamps/$(2).key: $(if $(3),$(FLOW_BUILD)/$(1)/stamps/$(3).done) $(6) FORCE
 	@mkdir -p $$(@D)
-	@cat $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk $(6) $(if $(3),$(FLOW_BUILD)/$(1)/stamps/$(3).done) \
+	@cat $(FLOW_DIR)/common.mk $(FLOW_DIR)/set_rc.tcl $(FLOW_DIR)/$(1)/config.mk $(6) $(if $(3),$(FLOW_BUILD)/$(1)/stamps/$(3).done) \
 		| sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

@@ -12,7 +12,22 @@ if {$stage >= 5 && ![string match 5_1* [file tail $::env(REPORT_DB)]]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/$name.spef
-  read_spef $::env(OBJECTS_DIR)/$name.spef
+
+  # Sign-off reads one extraction at every corner, with the capacitance scaled by the
+  # corner's unit in the file's header, and so does this report.
+  set stream [open $::env(OBJECTS_DIR)/$name.spef]
+  set text [read $stream]
+  close $stream
+  foreach {corner scale} $::env(EXTRACTION_CORNER_SCALES) {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    if {$scaled eq $text} {
+      error "no capacitance unit of 1 PF in $name.spef"
+    }
+    set stream [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+    read_spef -corner $corner $::env(OBJECTS_DIR)/${name}_$corner.spef
+  }
 } else {
   estimate_parasitics -placement
 }
