@@ -4,6 +4,13 @@ set_load 0.020 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# design rules
+# Data edges stay under an eighth of the period and inside the slow tables' dense
+# range. Clock pins are held to 150 ps at the typical corner, which leaves the
+# tree's roots and gates twice the slow corner's equivalent.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # Port budgets count from the mean clock arrival at the partition's registers.
 # Every data port meets a register at the hub or in the partition, so each side
 # keeps 3.5 ns; the top's wire to the far pins needs about 2 ns of it.
