@@ -7,5 +7,10 @@ ECO_HOLD_MARGIN = 0.02
 ECO_BUFFER_CELL = sg13g2_buf_4
 ECO_BUFFER_ROUNDS = 3
 
+# room cleared of decap and fill cells around each new or resized cell, and the fill
+# cells that close it after routing
+ECO_ROOM = 10
+ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # the flow's corners and the sign-off corners whose parasitics they take
 ECO_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C

@@ -1,7 +1,7 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS_EXE ?= $(shell command -v yosys)
 PICTURE_EXE ?= $(shell command -v openroad)
@@ -38,6 +38,7 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).key
 	$(if $(7),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_$(7) \
 		REPORT_DB=$(5).odb REPORT_SDC=$(call report_sdc,$(5)) REPORT_NAME=$(7) > /dev/null)
 	$(if $(filter global,$(2)),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow > /dev/null)
+	$(if $(filter final,$(2)),$(GDS_FINISH_$(1)))
 	cp $$< $$@
 
 .PHONY: $(2)-$(1)
@@ -74,8 +75,10 @@ $(eval $(call stage,$(1),cts,repair,do-4_1_cts do-4_cts,4_cts,$(FLOW_DIR)/route.
 	$(FLOW_DIR)/scripts/report_clock.tcl $$(wildcard $(FLOW_DIR)/$(1)/clock_*.tcl),cts))
 $(eval $(call stage,$(1),groute,cts,do-5_1_grt,5_1_grt,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/route_layers.tcl \
 	$$(wildcard $(FLOW_DIR)/$(1)/antenna*.tcl),global_route))
-$(eval $(call stage,$(1),route,groute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,$(FLOW_DIR)/route.mk,route))
-$(eval $(call stage,$(1),final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final,$(FLOW_DIR)/route.mk,final))
+$(eval $(call stage,$(1),route,groute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,$(FLOW_DIR)/route.mk \
+	$(FLOW_DIR)/scripts/fill_rows.tcl,route))
+$(eval $(call stage,$(1),final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final,$(FLOW_DIR)/route.mk \
+	$(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/fill_layers.tcl $(FLOW_DIR)/fill.json $(FLOW_DIR)/scripts/gds_straps.py,final))
 
 .PHONY: picture-$(1) routed-picture-$(1)
 picture-$(1): $(FLOW_BUILD)/$(1)/stamps/repair.done
@@ -102,6 +105,14 @@ TOP_NETLIST ?= $(PROJECT_DIR)/build/synth/tde_top/synth.v
 FLOW_ARGS_tde_glcm = SYNTH_NETLIST_FILES=$(GLCM_NETLIST)
 FLOW_ARGS_tde_top = SYNTH_NETLIST_FILES=$(TOP_NETLIST) GLCM_VIEWS=$(FLOW_BUILD)/tde_glcm
 
+# The top's TopMetal2 straps over a partition, VDD then VSS in each 40 um pitch from its west
+# edge (flow/tde_top/pdn.tcl), drawn into the partition's GDS as well.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_STRAP_PITCH = 40
+TOP_STRAPS = 0 10 20 30
+GDS_FINISH_tde_glcm = $(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/gds_straps.py $(FLOW_BUILD)/tde_glcm/6_final.gds \
+	--cell tde_glcm --pitch $(TOP_STRAP_PITCH) --straps $(TOP_STRAPS) > $(FLOW_BUILD)/tde_glcm/logs/gds_straps.log
+
 $(eval $(call level_stages,tde_glcm,$(GLCM_NETLIST)))
 
 # Partition views for the top: the abstract, then one timing view a session, from the routed
@@ -110,15 +121,18 @@ $(eval $(call level_stages,tde_glcm,$(GLCM_NETLIST)))
 # placement, with ideal clocks, for placing the top alone.
 GLCM_VIEWS_FROM ?= 6_final
 GLCM_ABSTRACT = $(FLOW_BUILD)/tde_glcm/stamps/abstract.done
+# each corner's view reads the final report's extraction, without the metal fill and scaled
+# as sign-off scales it for that corner
+glcm_views_spef = $(FLOW_BUILD)/tde_glcm/objects/final$(if $(filter typ,$(1)),,_$(1)).spef
 GLCM_VIEWS_STAGE = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),final,repair)
 GLCM_VIEWS_DB = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),6_views,3_views)
 $(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc
 	cp $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_FROM).odb $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).odb
-	$(if $(filter 6_final,$(GLCM_VIEWS_FROM)),cp $(FLOW_BUILD)/tde_glcm/6_final.spef $(FLOW_BUILD)/tde_glcm/6_views.spef)
 	echo "source $(PROJECT_DIR)/constraints/tde_glcm.views.sdc" > $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).sdc
-	$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=slow do-generate_abstract > $(FLOW_BUILD)/tde_glcm/logs/abstract_slow.log
-	$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=typ do-generate_abstract > $(FLOW_BUILD)/tde_glcm/logs/abstract_typ.log
-	$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=fast do-generate_abstract > $(FLOW_BUILD)/tde_glcm/logs/abstract_fast.log
+	$(foreach corner,slow typ fast,\
+		$(if $(filter 6_final,$(GLCM_VIEWS_FROM)),cp $(call glcm_views_spef,$(corner)) $(FLOW_BUILD)/tde_glcm/6_views.spef &&) \
+		$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=$(corner) do-generate_abstract \
+		> $(FLOW_BUILD)/tde_glcm/logs/abstract_$(corner).log && ) true
 	cp $< $@
 
 $(eval $(call level_stages,tde_top,$(TOP_NETLIST) $(GLCM_ABSTRACT)))
@@ -160,7 +174,8 @@ $(FLOW_BUILD)/tde_top/stamps/eco.done: $(FLOW_BUILD)/tde_top/stamps/eco.key
 	$(call orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=../6_final \
 		ECO_PARASITICS="$(foreach corner,$(ECO_CORNERS),$(firstword $(subst :, ,$(corner))) $(call eco_spef,$(corner)))" \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_BUFFER_ROUNDS=$(ECO_BUFFER_ROUNDS) > /dev/null
+		ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_BUFFER_ROUNDS=$(ECO_BUFFER_ROUNDS) ECO_ROOM=$(ECO_ROOM) \
+		ECO_FILL_CELLS="$(ECO_FILL_CELLS)" > /dev/null
 	$(call orfs_eco) do-6_report do-gds > $(ECO_DIR)/logs/finish.log
 	$(call orfs_eco) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_eco \
 		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_NAME=eco > /dev/null

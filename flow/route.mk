@@ -21,7 +21,10 @@ export ROUTE_ADJUST_METAL3 = 0.5
 export ROUTE_ADJUST_UPPER = 0.15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells and fill cells go in ahead of detailed routing, for the kit's density rules.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill_rows.tcl
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # finish
 export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+include $(FLOW_DIR)/finish.mk

@@ -70,3 +70,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# the kit's density rules, on the GDS with its fill
+[decks]
+density = true

@@ -97,3 +97,5 @@ reason = "the byte address bits of word-aligned accesses and the upper half of t
 # the kit's extra DRC rules run on one core each, and the top is far over 10,000 cells
 [decks]
 extra_rules = false
+# the kit's density rules, on the GDS with its fill
+density = true

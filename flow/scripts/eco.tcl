@@ -46,6 +46,9 @@ proc layout_state {block} {
   set cells [dict create]
   set nets [dict create]
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   foreach net [$block getNets] {
@@ -57,7 +60,6 @@ proc layout_state {block} {
   }
   return [list $cells $nets]
 }
-remove_fillers
 lassign [layout_state $block] cells_before nets_before
 
 # The gate with the slowest output slew on a late path, which on the APB paths drives a long
@@ -122,11 +124,42 @@ if {$violators ne ""} {
 }
 report_slacks "after the repairs, with estimates on the nets that they changed"
 
-# Only new and resized cells may move: the rest are held while the rows are legalized.
+# The decap and fill cells stay where they were put before routing, except around new and
+# resized cells, which get room to be legalized in. Only those cells may move: the rest
+# are held while the rows are legalized.
+set margin [$block micronsToDbu $::env(ECO_ROOM)]
+set rooms {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER" && (![dict exists $cells_before [$inst getName]]
+      || [lindex [dict get $cells_before [$inst getName]] 0] ne [$master getName])} {
+    set box [$inst getBBox]
+    lappend rooms [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set cleared 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach room $rooms {
+    lassign $room x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+puts "eco: $cleared decap and fill cells cleared around [llength $rooms] new and resized cells"
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]
-      && [lindex [dict get $cells_before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] eq "PLACED" && ([$master getType] eq "CORE_SPACER"
+      || ([dict exists $cells_before [$inst getName]]
+          && [lindex [dict get $cells_before [$inst getName]] 0] eq [$master getName]))} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -179,6 +212,11 @@ close $changes
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
 
+# The metal fill is laid again once the nets are routed.
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
 # detailed route and antennas, as in the route stage
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -190,8 +228,9 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
+# fill and supplies: plain fill cells in the cleared rooms, since the router has passed
+filler_placement $::env(ECO_FILL_CELLS)
+density_fill -rules $::env(DENSITY_FILL_RULES)
 global_connect
 check_placement -verbose
 report_slacks "after routing"

@@ -24,3 +24,6 @@ export MACRO_ROWS = *u_bank_test* *u_bank_ref*
 # route
 export ANTENNA_TCL = $(LEVEL_DIR)/antenna.tcl
 export ANTENNA_CELL = sg13g2_antennanp
+
+# finish: TopMetal2 over the partition carries the top's straps and fill
+export FILL_SKIP_LAYERS = TopMetal2
