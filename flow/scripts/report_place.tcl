@@ -9,6 +9,11 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 if {$stage >= 5 && ![string match 5_1* [file tail $::env(REPORT_DB)]]} {
+  # sign-off's extraction leaves the metal fill out, and so does this report's, so that
+  # the two compare; the database is not written here
+  foreach fill [[ord::get_db_block] getFills] {
+    odb::dbFill_destroy $fill
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/$name.spef
