@@ -5,6 +5,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include tests/tests.mk
 include scripts/correlate.mk
+include scripts/power.mk
 
 SIGNOFF ?= signoff
 
@@ -12,24 +13,45 @@ SIGNOFF ?= signoff
 
 all: handoff
 
-# hand-off views of both levels
-HANDOFF := build/handoff
+# hand-off views of both levels, once their layouts are built (flow/handoff.mk)
+include flow/handoff.mk
 handoff: gds-glcm abstract-glcm gds-top eco-top
-	mkdir -p $(HANDOFF)/tde_glcm $(HANDOFF)/tde_top
-	cp $(FLOW_BUILD)/tde_glcm/6_final.gds $(FLOW_BUILD)/tde_glcm/6_final.v $(FLOW_BUILD)/tde_glcm/6_final.spef \
-		$(FLOW_BUILD)/tde_glcm/tde_glcm.lef $(FLOW_BUILD)/tde_glcm/tde_glcm_*.lib $(HANDOFF)/tde_glcm/
-	cp constraints/tde_glcm.*.sdc $(HANDOFF)/tde_glcm/
-	cp $(FLOW_BUILD)/tde_top/eco/6_final.gds $(FLOW_BUILD)/tde_top/eco/6_final.v $(FLOW_BUILD)/tde_top/eco/6_final.spef \
-		$(HANDOFF)/tde_top/
-	cp constraints/tde_top.*.sdc $(HANDOFF)/tde_top/
+	$(MAKE) handoff-files
 
-# every level from its sources to GDS, the sign-off command on each, then the own checks on the final layouts
+# Every level from its sources to GDS, the sign-off command on each, the hand-off, then the
+# own checks on the final layouts. Each level's release run goes beside its sign-off run, in
+# a folder of its own; the top's runs wait for the partition's, which they read.
 FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/eco/6_final.v
-signoff: handoff
-	$(SIGNOFF) run signoff/tde_glcm.toml
-	$(SIGNOFF) run signoff/tde_top.toml
-	$(MAKE) checks check-floorplan-glcm check-floorplan-top bist-fault
+signoff_pair = $(SIGNOFF) run signoff/$(1).toml --release --out build/signoff/$(1)_release \
+	> build/signoff/$(1)_release.log 2>&1 & release=$$!; \
+	$(SIGNOFF) run signoff/$(1).toml || status=1; \
+	wait $$release || status=1; \
+	grep -E "^(FAIL|SIGNOFF)" build/signoff/$(1)_release.log
+signoff:
+	$(MAKE) gds-glcm abstract-glcm gds-top eco-top
+	mkdir -p build/signoff
+	@status=0; $(call signoff_pair,tde_glcm); exit $$status
+	@status=0; $(call signoff_pair,tde_top); exit $$status
+	$(MAKE) handoff-files
+	$(MAKE) correlate power-runs
+	$(MAKE) checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
+		check-handoff-sdc check-model-top check-model-glcm cell-counts
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS)
+	$(MAKE) handoff-manifest
+
+# The top's DRC with the kit's extra rules, which its configuration leaves out at this size:
+# about an hour on single cores, run outside CI from a run-time copy of the configuration
+.PHONY: drc-extra-top
+drc-extra-top:
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tde_top.toml > build/signoff/tde_top_extra.toml
+	grep -q "^extra_rules = true$$" build/signoff/tde_top_extra.toml
+	$(SIGNOFF) run build/signoff/tde_top_extra.toml --only drc --out build/signoff/tde_top_extra
+
+# placed standard cells of both routed levels and of the chip
+.PHONY: cell-counts
+cell-counts:
+	python3 scripts/count_cells.py --partition $(FLOW_BUILD)/tde_glcm/6_final.def --top $(FLOW_BUILD)/tde_top/eco/6_final.def
 
 # the test command of the repository, run by CI on every landing
 ci: ci-function ci-flow ci-equivalence ci-early ci-floorplan

@@ -46,14 +46,15 @@ proc annotated {spef} {
   set loaded 0
   foreach name $names {
     set driver [get_pins -quiet $name]
-    if {$driver eq ""} {
-      set driver [get_ports -quiet $name]
-    }
-    if {$driver eq ""} {
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # a port's net carries its name at the top
+      set net [get_nets -quiet $name]
+    } else {
       puts "MISS parasitics: no pin or port $name"
       exit 2
     }
-    set net [get_nets -quiet -of_objects $driver]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       incr loaded
       if {$loaded <= 5} {

@@ -115,11 +115,71 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size -skip
 # limits only where they broke one: left to itself, either step also pads or buffers nets
 # that sign-off passes.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+
+# The row nearest a point, and the point on it below or above that point.
+proc nearest_row_spot {block x y} {
+  set best {}
+  set distance {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set gap [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance eq "" || $gap < $distance} {
+      set distance $gap
+      set best [list $x [$box yMin] [$row getOrient]]
+    }
+  }
+  return $best
+}
+
+# An output port whose wire breaks the slew limit has its driver moved to the row nearest
+# its pin. The APB outputs run up the middle channel, which holds no cell, so a buffer put
+# in for them is legalized back into the band, and one such repair took a pin from 1.01 ns
+# to 1.13 ns. Other violations go to repair_design.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set violators [string trim [sta::redirect_string_end]]
+set moved {}
+set handled {}
+foreach line [split $violators \n] {
+  set name [lindex $line 0]
+  if {[llength $line] < 4 || [get_ports -quiet $name] eq "" || [get_property [get_ports $name] direction] ne "output"} {
+    continue
+  }
+  set term [$block findBTerm $name]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+  if {$term eq "NULL" || [llength $driver] != 1} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_property $driver instance]]]
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $moved} {
+    continue
+  }
+  set pin_box [$term getBBox]
+  set spot [nearest_row_spot $block [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {$spot eq ""} {
+    continue
+  }
+  lassign $spot x y orient
+  lassign [$inst getLocation] old_x old_y
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  puts "eco: $name's driver [$inst getName] moved from ([$block dbuToMicrons $old_x], [$block dbuToMicrons $old_y]) to ([$block dbuToMicrons $x], [$block dbuToMicrons $y])"
+  lappend moved [$inst getName]
+  lappend handled $name
+}
 if {$violators ne ""} {
   puts $violators
+}
+set left {}
+foreach line [split $violators \n] {
+  if {[string match *VIOLATED* $line] && [lindex $line 0] ni $handled} {
+    lappend left $line
+  }
+}
+if {[llength $left] > 0} {
   repair_design
 }
 report_slacks "after the repairs, with estimates on the nets that they changed"
@@ -132,7 +192,8 @@ set rooms {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE_SPACER" && (![dict exists $cells_before [$inst getName]]
-      || [lindex [dict get $cells_before [$inst getName]] 0] ne [$master getName])} {
+      || [lindex [dict get $cells_before [$inst getName]] 0] ne [$master getName]
+      || [$inst getName] in $moved)} {
     set box [$inst getBBox]
     lappend rooms [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
@@ -157,7 +218,7 @@ puts "eco: $cleared decap and fill cells cleared around [llength $rooms] new and
 set held {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$inst getPlacementStatus] eq "PLACED" && ([$master getType] eq "CORE_SPACER"
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved && ([$master getType] eq "CORE_SPACER"
       || ([dict exists $cells_before [$inst getName]]
           && [lindex [dict get $cells_before [$inst getName]] 0] eq [$master getName]))} {
     $inst setPlacementStatus LOCKED
