@@ -5,6 +5,14 @@ SIM_THREADS ?= 4
 POPPY ?= poppy
 POPPY_SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -DFUNCTIONAL
 
+# the simulator's command as the project's own make files call it
+SIM_RUN = $(POPPY_SIM)
+
+# Switching activity of the nets below a scope, written as SAIF when the run ends. The
+# window opens at a time in ps and closes with the run. Zero-width pulses are not counted.
+# $(1) file, $(2) scope, $(3) start in ps
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
 # netlists under test: placed now, 6_final.v once routed
 SIM_GLCM_NETLIST ?= $(SIM_PROJECT)/build/flow/tde_glcm/3_place.v
 SIM_TOP_NETLIST ?= $(SIM_PROJECT)/build/flow/tde_top/3_place.v
