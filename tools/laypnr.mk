@@ -1,2 +1,5 @@
 # placement and routing by laypnr, which runs the flow's OpenROAD scripts
 export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# settings of the layout tool for the sessions that write timing views
+export VIEWS_TIMING_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/views_timing.tcl
