@@ -105,13 +105,15 @@ TOP_NETLIST ?= $(PROJECT_DIR)/build/synth/tde_top/synth.v
 FLOW_ARGS_tde_glcm = SYNTH_NETLIST_FILES=$(GLCM_NETLIST)
 FLOW_ARGS_tde_top = SYNTH_NETLIST_FILES=$(TOP_NETLIST) GLCM_VIEWS=$(FLOW_BUILD)/tde_glcm
 
-# The top's TopMetal2 straps over a partition, VDD then VSS in each 40 um pitch from its west
-# edge (flow/tde_top/pdn.tcl), drawn into the partition's GDS as well.
+# The top's TopMetal2 straps over a partition take 0 to 10 and 20 to 30 um of each 40 um
+# pitch from its west edge (flow/tde_top/pdn.tcl). The lanes between them, 2 um clear of
+# the straps, hold the partition's own TopMetal2 fill, and are obstructions in its abstract.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_STRAP_PITCH = 40
-TOP_STRAPS = 0 10 20 30
-GDS_FINISH_tde_glcm = $(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/gds_straps.py $(FLOW_BUILD)/tde_glcm/6_final.gds \
-	--cell tde_glcm --pitch $(TOP_STRAP_PITCH) --straps $(TOP_STRAPS) > $(FLOW_BUILD)/tde_glcm/logs/gds_straps.log
+PARTITION_TM2_LANES = 12 18 32 38
+partition_lanes = $(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/gds_straps.py --cell tde_glcm \
+	--pitch $(TOP_STRAP_PITCH) --lanes $(PARTITION_TM2_LANES)
+GDS_FINISH_tde_glcm = $(partition_lanes) --gds $(FLOW_BUILD)/tde_glcm/6_final.gds > $(FLOW_BUILD)/tde_glcm/logs/gds_lanes.log
 
 $(eval $(call level_stages,tde_glcm,$(GLCM_NETLIST)))
 
@@ -121,18 +123,29 @@ $(eval $(call level_stages,tde_glcm,$(GLCM_NETLIST)))
 # placement, with ideal clocks, for placing the top alone.
 GLCM_VIEWS_FROM ?= 6_final
 GLCM_ABSTRACT = $(FLOW_BUILD)/tde_glcm/stamps/abstract.done
-# each corner's view reads the final report's extraction, without the metal fill and scaled
-# as sign-off scales it for that corner
-glcm_views_spef = $(FLOW_BUILD)/tde_glcm/objects/final$(if $(filter typ,$(1)),,_$(1)).spef
+# each corner's view reads sign-off's extraction of the routed partition at that corner,
+# from a run of its own, since the flow's extractor reads 3 to 6% more wire load and its
+# views then stood 20 to 40 ps off the full partition at the slow corner
+SIGNOFF ?= signoff
+GLCM_VIEWS_PARASITICS ?= $(PROJECT_DIR)/build/signoff/tde_glcm_views
+glcm_signoff_corner_slow = slow_1p08V_125C
+glcm_signoff_corner_typ = typ_1p20V_25C
+glcm_signoff_corner_fast = fast_1p32V_m40C
+glcm_views_spef = $(GLCM_VIEWS_PARASITICS)/parasitics/$(glcm_signoff_corner_$(1)).spef
 GLCM_VIEWS_STAGE = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),final,repair)
 GLCM_VIEWS_DB = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),6_views,3_views)
-$(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc
+$(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc \
+	$(FLOW_DIR)/scripts/views_parasitics.tcl $(FLOW_DIR)/scripts/gds_straps.py $(wildcard $(PROJECT_DIR)/tools/views_timing.tcl)
 	cp $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_FROM).odb $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).odb
+	$(if $(filter 6_final,$(GLCM_VIEWS_FROM)),cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tde_glcm.toml \
+		-D flow=$(FLOW_BUILD)/tde_glcm --only parasitics --out $(GLCM_VIEWS_PARASITICS))
 	echo "source $(PROJECT_DIR)/constraints/tde_glcm.views.sdc" > $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).sdc
 	$(foreach corner,slow typ fast,\
 		$(if $(filter 6_final,$(GLCM_VIEWS_FROM)),cp $(call glcm_views_spef,$(corner)) $(FLOW_BUILD)/tde_glcm/6_views.spef &&) \
-		$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=$(corner) do-generate_abstract \
+		$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=$(corner) \
+		LAYER_PARASITICS_FILE=$(FLOW_DIR)/scripts/views_parasitics.tcl do-generate_abstract \
 		> $(FLOW_BUILD)/tde_glcm/logs/abstract_$(corner).log && ) true
+	$(partition_lanes) --lef $(FLOW_BUILD)/tde_glcm/tde_glcm.lef > $(FLOW_BUILD)/tde_glcm/logs/lef_lanes.log
 	cp $< $@
 
 $(eval $(call level_stages,tde_top,$(TOP_NETLIST) $(GLCM_ABSTRACT)))
