@@ -1,14 +1,17 @@
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] ir_common.tcl]
+clear_report
 
 set step [required FLAT_STEP]
 set run [setting IR_RUN $step]
+set mode [setting IR_MODE func]
 set scale [setting IR_SCALE 1.25]
 set supply [setting IR_SUPPLY 1.2]
-set misses 0
+set misses {}
 
 proc miss {text} {
   global misses
-  incr misses
+  lappend misses $text
   puts "MISS $text"
 }
 
@@ -58,14 +61,30 @@ set output [setting CHECK_OUT .]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# partition alone: its cells' power at the default activity, scaled to its sign-off
-# figure, and its own drop at each cell when fed at its TopMetal1 pins
+# shift: the timer's power at the shift activity, with the mode's constraints read, in
+# both steps; functional: the default activity, scaled to the figures given
+set tag [expr {$mode eq "func" ? "" : "_$mode"}]
+if {$mode eq "shift"} {
+  set toggle [setting SHIFT_TOGGLE 0.5]
+  shift_activity $toggle
+  set basis [format "the timer's power with scan data toggling in %g%% of each group's shift cycles" [expr {$toggle * 100}]]
+} else {
+  set basis "scaled from the default activity to the functional figures given"
+}
+
+# partition alone: its cells' power, and its own drop at each cell when fed at its
+# TopMetal1 pins
 if {$step eq "partition"} {
-  set given [expr {[required IR_POWER_MW] * 1e-3}]
   set powers [leaf_power $scene]
   set total [tcl::mathop::+ {*}[dict values $powers]]
-  set factor [expr {$scale * $given / $total}]
-  puts [format "power: %.3f mW at the default activity, %.3f mW given" [expr {$total * 1e3}] [expr {$given * 1e3}]]
+  if {$mode eq "shift"} {
+    set factor $scale
+    puts [format "power: %.3f mW in shift" [expr {$total * 1e3}]]
+  } else {
+    set given [expr {[required IR_POWER_MW] * 1e-3}]
+    set factor [expr {$scale * $given / $total}]
+    puts [format "power: %.3f mW at the default activity, %.3f mW given" [expr {$total * 1e3}] [expr {$given * 1e3}]]
+  }
   dict for {name watts} $powers {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -79,9 +98,10 @@ if {$step eq "partition"} {
     analyze_power_grid -net $net -voltage_file $file
     dict set alone $net [rail_drops $net $file]
     set worst [tcl::mathfunc::max {*}[dict values [dict get $alone $net]]]
-    puts [format "FIGURE %s.ir_alone_%s_pct %.4f" $level $net [percent $worst]]
+    puts [format "FIGURE %s.ir_alone%s_%s_pct %.4f" $level $tag $net [percent $worst]]
   }
   set channel [open [required POWER_LIST] w]
+  puts $channel [list mode $mode]
   dict for {name watts} $powers {
     set drops {}
     foreach net {VDD VSS} {
@@ -95,6 +115,10 @@ if {$step eq "partition"} {
 }
 
 # taps: the top's supply pins, on TopMetal2 at the north and south edges
+set report [list "level: $level" "mode: $mode" \
+  "run: flat, every partition's cells and supply grid drawn into the top, fed at the top's taps alone" \
+  "layout: [setting CHECK_DEF]" "partition layout: [setting BLOCK_DEF]" "corner: [setting CHECK_CORNER typ] at $supply V"]
+set feeds {}
 set die [$block getDieArea]
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
@@ -117,6 +141,7 @@ foreach net {VDD VSS} {
     }
   }
   puts "sources: $net at $count taps, $north north and $south south"
+  lappend feeds "feed $net: [feed_points $block $net]"
   set taps [setting IR_TAPS 6]
   if {$north != $taps / 2 || $south != $taps / 2 || $count != $taps} {
     miss "sources: $net has $north taps north and $south south, [expr {$taps / 2}] on each edge wanted"
@@ -128,7 +153,6 @@ foreach net {VDD VSS} {
 
 # power of the top's own cells
 set partition_master [required PARTITION_MASTER]
-set partition_mw [required IR_POWER_MW]
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -139,16 +163,6 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 if {[llength $partitions] == 0} {
   stop "partitions: no instance of $partition_master in $level"
 }
-if {[setting TOP_POWER_MW] ne ""} {
-  set own_mw [expr {[setting TOP_POWER_MW] - [llength $partitions] * $partition_mw}]
-  puts [format "power: the top's own cells %.3f mW, the level's %s mW less %d partitions" $own_mw [setting TOP_POWER_MW] [llength $partitions]]
-  if {$own_mw <= 0} {
-    stop "power: the top's figure is less than its partitions'"
-  }
-} else {
-  set own_mw $partition_mw
-  puts [format "power: the top's own cells %.3f mW, the partition's figure standing in, because the top has no sign-off figure" $own_mw]
-}
 set own [dict create]
 dict for {name watts} [leaf_power $scene] {
   if {[[[$block findInst $name] getMaster] getName] ne $partition_master} {
@@ -156,13 +170,35 @@ dict for {name watts} [leaf_power $scene] {
   }
 }
 set own_total [tcl::mathop::+ {*}[dict values $own]]
-set own_factor [expr {$scale * $own_mw * 1e-3 / $own_total}]
-puts [format "power: the top's own cells %.3f mW at the default activity" [expr {$own_total * 1e3}]]
+if {$mode eq "shift"} {
+  set own_mw [expr {$own_total * 1e3}]
+  set own_factor $scale
+  puts [format "power: the top's own cells %.3f mW in shift" $own_mw]
+} else {
+  set partition_mw [required IR_POWER_MW]
+  if {[setting TOP_POWER_MW] ne ""} {
+    set own_mw [expr {[setting TOP_POWER_MW] - [llength $partitions] * $partition_mw}]
+    puts [format "power: the top's own cells %.3f mW, the level's %s mW less %d partitions" $own_mw [setting TOP_POWER_MW] [llength $partitions]]
+    if {$own_mw <= 0} {
+      stop "power: the top's figure is less than its partitions'"
+    }
+  } else {
+    set own_mw $partition_mw
+    puts [format "power: the top's own cells %.3f mW, the partition's figure standing in, because the top has no sign-off figure" $own_mw]
+  }
+  set own_factor [expr {$scale * $own_mw * 1e-3 / $own_total}]
+  puts [format "power: the top's own cells %.3f mW at the default activity" [expr {$own_total * 1e3}]]
+}
 
 # power and own drop of each partition cell, from the partition's run
 set block_power [dict create]
 set block_alone [dict create]
 set channel [open [need POWER_LIST]]
+gets $channel header
+if {$header ne [list mode $mode]} {
+  close $channel
+  stop "power: [setting POWER_LIST] does not hold the partition's $mode powers"
+}
 while {[gets $channel line] >= 0} {
   lassign $line name watts vdd vss
   dict set block_power $name $watts
@@ -170,7 +206,10 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set listed [tcl::mathop::+ {*}[dict values $block_power]]
-if {abs($listed - $scale * $partition_mw * 1e-3) > 1e-3 * $listed} {
+if {$mode eq "shift"} {
+  set partition_mw [expr {$listed / $scale * 1e3}]
+  puts [format "power: the partition's cells %.3f mW in shift" $partition_mw]
+} elseif {abs($listed - $scale * $partition_mw * 1e-3) > 1e-3 * $listed} {
   stop [format "power: the partition's list holds %.3f mW, not %s times %s mW" [expr {$listed * 1e3}] $scale $partition_mw]
 }
 
@@ -337,7 +376,10 @@ foreach inst [$block getInsts] {
   psm::set_inst_power $inst $scene $watts
   set total [expr {$total + $watts}]
 }
-puts [format "FIGURE %s.ir_flat_power_mw %.3f" $level [expr {$total * 1e3}]]
+puts [format "FIGURE %s.ir_flat%s_power_mw %.3f" $level $tag [expr {$total * 1e3}]]
+lappend report [format "power: %.3f mW, %s times %.3f mW (the top's own cells %.3f mW and %d partitions of %.3f mW, %s)" \
+  [expr {$total * 1e3}] $scale [expr {$total * 1e3 / $scale}] $own_mw [llength $partitions] $partition_mw $basis]
+lappend report {*}$feeds
 
 # drop of every cell, split into the partition's own part, which its run alone gives at
 # the same cell, and the rest, which the top's grid and the straps it passes through add
@@ -369,24 +411,43 @@ foreach net {VDD VSS} {
     set outer_worst [expr {max($outer_worst, $outer)}]
   }
   set drop [tcl::mathfunc::max [lindex [dict get $worst top] 0] [lindex [dict get $worst partitions] 0]]
-  puts [format "FIGURE %s.ir_flat_%s_mv %.3f" $level $net [expr {$drop * 1e3}]]
-  puts [format "FIGURE %s.ir_flat_%s_pct %.4f" $level $net [percent $drop]]
-  puts [format "FIGURE %s.ir_flat_%s_partition_pct %.4f" $level $net [percent $inner_worst]]
-  puts [format "FIGURE %s.ir_flat_%s_top_pct %.4f" $level $net [percent $outer_worst]]
+  puts [format "FIGURE %s.ir_flat%s_%s_mv %.3f" $level $tag $net [expr {$drop * 1e3}]]
+  puts [format "FIGURE %s.ir_flat%s_%s_pct %.4f" $level $tag $net [percent $drop]]
+  puts [format "FIGURE %s.ir_flat%s_%s_partition_pct %.4f" $level $tag $net [percent $inner_worst]]
+  puts [format "FIGURE %s.ir_flat%s_%s_top_pct %.4f" $level $tag $net [percent $outer_worst]]
   lassign [dict get $worst top] top_drop top_name
   lassign [dict get $worst partitions] block_drop block_name block_inner
+  set worst_name [expr {$top_drop >= $block_drop ? $top_name : $block_name}]
+  set where $worst_name
+  set worst_inst [$block findInst $worst_name]
+  if {$worst_inst ne "NULL"} {
+    set box [$worst_inst getBBox]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    append where [format " at (%.2f, %.2f) um" \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+  lappend report [format "drop %s: %.3f mV, %.4f%%, limit %.3f%%, worst instance %s" \
+    $net [expr {$drop * 1e3}] [percent $drop] $limit $where]
+  lappend report [format "split %s: at most %.4f%% in the partition's own grid, at most %.4f%% added by the top's" \
+    $net [percent $inner_worst] [percent $outer_worst]]
   puts [format "drop: %s worst in the top's own cells %.4f%% at %s" $net [percent $top_drop] $top_name]
   puts [format "drop: %s worst in the partitions %.4f%% at %s, %.4f%% of it in the partition's own grid" \
     $net [percent $block_drop] $block_name [percent $block_inner]]
   puts [format "drop: %s partition's own part at most %.4f%% (share %.3f%%), the rest at most %.4f%% (share %.3f%%)" \
     $net [percent $inner_worst] $partition_share [percent $outer_worst] $top_share]
   if {[percent $drop] > $limit} {
-    miss [format "ir: %s drops %.4f%% flat at %s times the power, limit %.3f%%" $net [percent $drop] $scale $limit]
+    miss [format "ir: %s drops %.4f%% flat in %s at %s times the power, limit %.3f%%" $net [percent $drop] $mode $scale $limit]
   }
 }
 
-if {$misses > 0} {
-  puts "check_ir_flat: $level FAILED with $misses misses"
+foreach text $misses {
+  lappend report "miss: $text"
+}
+lappend report [expr {[llength $misses] > 0 ? "result: failed" : "result: passed"}]
+write_report $report
+
+if {[llength $misses] > 0} {
+  puts "check_ir_flat: $level in $mode FAILED with [llength $misses] misses"
   exit 1
 }
-puts [format "check_ir_flat: %s passed, limit %.3f%% at %s times the power" $level $limit $scale]
+puts [format "check_ir_flat: %s in %s passed, limit %.3f%% at %s times the power" $level $mode $limit $scale]

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] ir_common.tcl]
+clear_report
 
 set mode [setting IR_MODE shift]
 if {$mode eq "func" && [setting IR_POWER_MW] eq ""} {
@@ -14,34 +16,18 @@ set share [required IR_SHARE]
 set supply [setting IR_SUPPLY 1.2]
 set limit [expr {$share * $scale}]
 set scene [sta::cmd_scene]
-set misses 0
+set misses {}
 
 proc miss {text} {
   global misses
-  incr misses
+  lappend misses $text
   puts "MISS $text"
 }
 
-# shift: every register output, scan flops and memory outputs alike, toggles in half of
-# its own group's shift cycles, and so does every input port in the slowest clock's. The
-# timer counts a register in every clock derived from the one that reaches it, so the
-# generated group clocks go last and win. Functional: the timer's default activity,
-# scaled below to the given power.
+# functional: the timer's default activity, scaled below to the given power
 if {$mode eq "shift"} {
   set toggle [setting SHIFT_TOGGLE 0.5]
-  set clocks [lsort -command {apply {{a b} {
-    expr {[get_property $a is_generated] - [get_property $b is_generated]}
-  }}} [all_clocks]]
-  set slowest 0.0
-  foreach clock $clocks {
-    set period [get_property $clock period]
-    set slowest [expr {max($slowest, $period)}]
-    set outputs [all_registers -clock $clock -output_pins]
-    if {[llength $outputs] > 0} {
-      set_power_activity -pins $outputs -density [expr {$toggle / $period}] -duty 0.5
-    }
-  }
-  set_power_activity -input -density [expr {$toggle / $slowest}] -duty 0.5
+  shift_activity $toggle
 }
 
 # hardened blocks draw their own run's power in this mode
@@ -95,6 +81,18 @@ if {$mode eq "func"} {
   set own $given
 }
 puts [format "FIGURE %s.power_%s_mw %.3f" $level $mode [expr {($own + $blocks) * 1e3}]]
+set report [list "level: $level" "mode: $mode" "run: the level alone, fed at its own supply pins" \
+  "layout: [setting CHECK_DEF]" "corner: [setting CHECK_CORNER typ] at $supply V"]
+if {$mode eq "shift"} {
+  set basis "the timer's power with scan data toggling in [format %g [expr {$toggle * 100}]]% of each group's shift cycles"
+} else {
+  set basis [format "the functional figure given, %.3f mW" $given_mw]
+}
+if {$blocks > 0} {
+  append basis [format ", of which %.3f mW from the partitions' own runs" [expr {$blocks * 1e3}]]
+}
+lappend report [format "power: %.3f mW, %s times %.3f mW (%s)" \
+  [expr {($own + $blocks) * $scale * 1e3}] $scale [expr {($own + $blocks) * 1e3}] $basis]
 if {[setting POWER_SUMMARY] ne ""} {
   set channel [open [setting POWER_SUMMARY] w]
   puts $channel [list $level $mode $own]
@@ -124,6 +122,7 @@ foreach net {VDD VSS} {
     }
   }
   puts "sources: $net at $count pin shapes on [lsort -unique $layers]"
+  lappend report "feed $net: [feed_points $block $net]"
   if {[setting IR_TAPS] ne "" && $count != [setting IR_TAPS]} {
     miss "sources: $net has $count pin shapes, [setting IR_TAPS] taps wanted"
   }
@@ -142,7 +141,7 @@ foreach net {VDD VSS} {
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
     if {$drop > $worst} {
       set worst $drop
-      set where "$inst at ($x, $y)"
+      set where [format "%s at (%.2f, %.2f)" $inst $x $y]
     }
   }
   close $channel
@@ -150,13 +149,21 @@ foreach net {VDD VSS} {
   puts [format "FIGURE %s.ir_%s_%s_mv %.3f" $level $mode $net [expr {$worst * 1e3}]]
   puts [format "FIGURE %s.ir_%s_%s_pct %.4f" $level $mode $net $percent]
   puts [format "%s: worst drop %.3f mV (%.4f%%) at %s" $net [expr {$worst * 1e3}] $percent $where]
+  lappend report [format "drop %s: %.3f mV, %.4f%%, limit %.3f%%, worst instance %s um" \
+    $net [expr {$worst * 1e3}] $percent $limit $where]
   if {$percent > $limit} {
     miss [format "ir: %s drops %.4f%% in %s at %s times the power, limit %.3f%%" $net $percent $mode $scale $limit]
   }
 }
 
-if {$misses > 0} {
-  puts "check_ir_shift: $level in $mode FAILED with $misses misses"
+foreach text $misses {
+  lappend report "miss: $text"
+}
+lappend report [expr {[llength $misses] > 0 ? "result: failed" : "result: passed"}]
+write_report $report
+
+if {[llength $misses] > 0} {
+  puts "check_ir_shift: $level in $mode FAILED with [llength $misses] misses"
   exit 1
 }
 puts [format "check_ir_shift: %s in %s passed, limit %.3f%% (%s%% at the workload's power, times %s)" \
