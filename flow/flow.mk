@@ -78,7 +78,8 @@ $(eval $(call stage,$(1),groute,cts,do-5_1_grt,5_1_grt,$(FLOW_DIR)/route.mk $(FL
 $(eval $(call stage,$(1),route,groute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,$(FLOW_DIR)/route.mk \
 	$(FLOW_DIR)/scripts/fill_rows.tcl,route))
 $(eval $(call stage,$(1),final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final,$(FLOW_DIR)/route.mk \
-	$(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/fill_layers.tcl $(FLOW_DIR)/fill.json $(FLOW_DIR)/scripts/gds_straps.py,final))
+	$(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/fill_layers.tcl $(FLOW_DIR)/scripts/fill_clear.tcl $(FLOW_DIR)/fill.json \
+	$(FLOW_DIR)/scripts/gds_straps.py,final))
 
 .PHONY: picture-$(1) routed-picture-$(1)
 picture-$(1): $(FLOW_BUILD)/$(1)/stamps/repair.done
@@ -107,7 +108,8 @@ FLOW_ARGS_tde_top = SYNTH_NETLIST_FILES=$(TOP_NETLIST) GLCM_VIEWS=$(FLOW_BUILD)/
 
 # The top's TopMetal2 straps over a partition take 0 to 10 and 20 to 30 um of each 40 um
 # pitch from its west edge (flow/tde_top/pdn.tcl). The lanes between them, 2 um clear of
-# the straps, hold the partition's own TopMetal2 fill, and are obstructions in its abstract.
+# the straps, hold the partition's own TopMetal2 fill, and the top's fill on that layer keeps
+# out of the partitions (fill_clear.tcl).
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_STRAP_PITCH = 40
 PARTITION_TM2_LANES = 12 18 32 38
@@ -145,7 +147,6 @@ $(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJE
 		$(call orfs,tde_glcm) ABSTRACT_SOURCE=$(GLCM_VIEWS_DB) CORNERS=$(corner) \
 		LAYER_PARASITICS_FILE=$(FLOW_DIR)/scripts/views_parasitics.tcl do-generate_abstract \
 		> $(FLOW_BUILD)/tde_glcm/logs/abstract_$(corner).log && ) true
-	$(partition_lanes) --lef $(FLOW_BUILD)/tde_glcm/tde_glcm.lef > $(FLOW_BUILD)/tde_glcm/logs/lef_lanes.log
 	cp $< $@
 
 $(eval $(call level_stages,tde_top,$(TOP_NETLIST) $(GLCM_ABSTRACT)))

@@ -43,9 +43,9 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(call handoff_spef,$(1),$(corner))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
 
-# The IR reports come from the IR checks, which run after sign-off, so the hand-off takes
-# those that exist and its manifest names the others as missing. A report goes to the
-# partition when its name holds tde_glcm, else to the top.
+# The IR reports come from the IR checks, which run after sign-off, and the manifest is
+# written once they have run; a missing report stops it. A report goes to the partition
+# when its name holds tde_glcm, else to the top.
 HANDOFF_IR_REPORTS ?=
 HANDOFF_IR_REPORTS_tde_glcm ?= $(foreach report,$(HANDOFF_IR_REPORTS),$(if $(findstring tde_glcm,$(notdir $(report))),$(report)))
 HANDOFF_IR_REPORTS_tde_top ?= $(filter-out $(HANDOFF_IR_REPORTS_tde_glcm),$(HANDOFF_IR_REPORTS))
@@ -160,7 +160,7 @@ HANDOFF_COMMIT = $(or $(shell git -C $(HANDOFF_PROJECT) rev-parse --short HEAD 2
 HANDOFF_TREE = $(if $(shell git -C $(HANDOFF_PROJECT) status --porcelain --untracked-files=no 2> /dev/null),modified,clean)
 handoff-manifest:
 	$(foreach level,$(HANDOFF_LEVELS),rm -rf $(HANDOFF)/$(level)/ir && mkdir -p $(HANDOFF)/$(level)/ir && \
-		$(foreach report,$(HANDOFF_IR_REPORTS_$(level)),{ [ ! -f $(report) ] || cp $(report) $(HANDOFF)/$(level)/ir/; } &&) \
+		$(foreach report,$(HANDOFF_IR_REPORTS_$(level)),cp $(report) $(HANDOFF)/$(level)/ir/ &&) \
 		python3 $(HANDOFF_PROJECT)/flow/scripts/handoff_manifest.py $(HANDOFF)/$(level) --level $(level) \
 		--commit $(HANDOFF_COMMIT) --tree $(HANDOFF_TREE) --run "$(RUN_NAME)" --modes $(HANDOFF_MODES) \
 		--corners $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(handoff_signoff_$(corner))) \
