@@ -27,17 +27,26 @@ signoff_pair = $(SIGNOFF) run signoff/$(1).toml --release --out build/signoff/$(
 	$(SIGNOFF) run signoff/$(1).toml || status=1; \
 	wait $$release || status=1; \
 	grep -E "^(FAIL|SIGNOFF)" build/signoff/$(1)_release.log
+stage_time = @echo "stage $(1): $$(date -u +%H:%M:%S)"
 signoff:
+	$(call stage_time,layouts)
 	$(MAKE) gds-glcm abstract-glcm gds-top eco-top
 	mkdir -p build/signoff
+	$(call stage_time,sign-off of tde_glcm)
 	@status=0; $(call signoff_pair,tde_glcm); exit $$status
+	$(call stage_time,sign-off of tde_top)
 	@status=0; $(call signoff_pair,tde_top); exit $$status
+	$(call stage_time,hand-off)
 	$(MAKE) handoff-files
+	$(call stage_time,correlation and power)
 	$(MAKE) correlate power-runs
+	$(call stage_time,own checks)
 	$(MAKE) checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
 		check-handoff-sdc check-model-top check-model-glcm cell-counts
+	$(call stage_time,simulations)
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS)
 	$(MAKE) handoff-manifest
+	$(call stage_time,end)
 
 # The top's DRC with the kit's extra rules, which its configuration leaves out at this size:
 # about an hour on single cores, run outside CI from a run-time copy of the configuration

@@ -227,7 +227,81 @@ Supply enters at three taps per rail on TopMetal2 on the north edge and three on
 
 The IR drop limit of 2% per rail holds at 1.25 times the power of the heaviest functional workload. Static drop scales with current, so the limit is shared out as 1.0% for the top and 0.6% for the partition at 1.0 times that workload's power, since the drops of the two levels add (1.6% x 1.25 = 2.0%). The same split holds in shift with scan data toggling at 50%.
 
-Each level's own check leaves out the current that the top's grid carries through the partitions' straps, so the drop is also computed flat (``make check-ir-flat``). Every partition's cells and supply wires are drawn into the top, each cell takes its share of 1.25 times its level's sign-off power, and the solver feeds both rails at the top's six taps alone. On the layouts of run R7 the worst drop is 0.72% on VDD and 0.75% on VSS, under the 2% limit. Of the drop at a partition's cells, at most 0.10% arises in the partition's own grid, within its 0.75% share at 1.25 times. The two levels' own checks at the same power add up to 0.06 to 0.08 points less than the flat run, which is therefore the figure held to the limit, and the split between the levels is approximate, because it takes each cell's drop in the partition's run alone as its own part. The flat run covers the functional workload only, and shift is checked at each level alone.
+Each level's own check leaves out the current that the top's grid carries through the partitions' straps, so the drop is also computed flat (``make check-ir-flat``). Every partition's cells and supply wires are drawn into the top, each cell takes its share of 1.25 times its level's power in the heaviest functional run (see below), and the solver feeds both rails at the top's six taps alone. On the layouts of run R7 the worst drop is 0.74% on VDD and 0.77% on VSS, under the 2% limit. Of the drop at a partition's cells, at most 0.11% arises in the partition's own grid, within its 0.75% share at 1.25 times. The two levels' own checks at the same power add up to 0.06 to 0.08 points less than the flat run, which is therefore the figure held to the limit, and the split between the levels is approximate, because it takes each cell's drop in the partition's run alone as its own part. The flat run in shift (``make check-ir-flat-shift``) takes each cell's power at the activity of the levels' own shift checks, averaged over the 50 ns frame in which every group shifts once, so the five groups draw together although their pulses are staggered. At 1.25 times that power (107.4 mW) the layouts of run R7 drop 0.63% on VDD and 0.64% on VSS, 0.06 to 0.09 points more than the two levels' own shift checks add up to.
+
+Power of the testbench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional IR checks take their power from the testbench runs on the final netlists of both levels (``make power-runs``). Each run is simulated on the two netlists with the kit's cell and memory models, once whole to find its measured window and again with the switching activity of every net recorded over that window alone. The timer computes the power from this activity at the typical corner (1.2 V, 25 C), with the 120 MHz clock and port loads of the run's mode constraints and sign-off's extracted parasitics of both levels, the partition's once for each instance. A streaming run is measured from its first test beat to its last descriptor word. The memory BIST run is measured from the fall of `ref_ready` after its first BIST_START to the rise of `irq` at BIST_DONE, which holds the 10,240 cycles of March C- on all 19 memories and the signature readout. No window is cut. A run fails when its testbench does not pass, when its window is not found, or when fewer than 95% of the cell pins take their activity from the simulation. The pins that the constraints hold constant behind `test_mode` and `scan_en` (0.6%) keep the timer's activity.
+
+.. list-table:: Power of the testbench runs on the layouts of run R7, typical corner, 120 MHz
+   :header-rows: 1
+
+   * - run
+     - mode
+     - window (cycles)
+     - top alone (mW)
+     - each partition instance (mW)
+     - total (mW)
+     - memories
+   * - ``+test=workload``
+     - functional
+     - 30,961
+     - 29.17
+     - 12.97 to 13.06
+     - 81.29
+     - 16.5%
+   * - ``+test=hazards``
+     - functional
+     - 40,642
+     - 27.01
+     - 14.60 to 14.67
+     - 85.53
+     - 19.2%
+   * - ``+test=capture``
+     - capture
+     - 15,298
+     - 28.83
+     - 12.57 to 12.60
+     - 79.15
+     - 14.5%
+   * - ``+test=bist``
+     - memory BIST
+     - 10,447
+     - 29.57
+     - 19.56
+     - 107.81
+     - 43.4%
+
+The hazards run is the heaviest functional workload, 5% above the sustained workload, although its window also holds the register writes and waits between its groups of pairs. Its ramps, runs, alternating levels and noise spread the updates of a beat over many bins, so the pending tables evict often and the banks take a read-modify-write update in most cycles. The sixteen banks of the four partitions then draw 17.7 mW together against 12.6 mW in the workload, all memories 16.4 mW against 13.4 mW, and the partitions' cells that synthesis and repair named, outside any unit, 5.3 mW against 3.9 mW. The front end draws less than in the workload (the two line buffers 10.1 mW against 11.7 mW), because the stream stalls and pauses, so the top alone is 2.2 mW lower. The table is written to ``build/checks/power/power_runs.tsv``, and the power of every unit of each level to ``power_units.tsv`` beside it.
+
+The functional IR checks therefore take the hazards run: 14.67 mW for the partition, the figure of its heaviest instance, and 85.67 mW for the top, its own cells and four partitions at that figure, each at 1.25 times. Sign-off's power figure comes from the whole sustained workload run (80.6 mW at the top), which is not the heaviest, so these checks no longer take it. At that power the partition drops 0.10% on VDD and 0.11% on VSS in its own check and the top 0.56% and 0.60% in its own, against 0.75% and 1.25%.
+
+Scan capture and memory BIST are test modes, so their runs are reported but set no functional power. Memory BIST accesses every memory in every cycle and draws 26% more than the hazards run, with 46.8 mW in the memories. ``make check-ir-bist`` computes its drop at 1.25 times its power for the integrator, at each level and flat, and shows it against the functional limits without holding it to them. On the layouts of run R7 it stays inside them:
+
+.. list-table:: Static IR drop at 1.25 times the memory BIST run's power, run R7
+   :header-rows: 1
+
+   * - check
+     - power at 1.0 times (mW)
+     - VDD
+     - VSS
+     - functional limit
+   * - partition alone
+     - 19.56
+     - 0.11%
+     - 0.12%
+     - 0.75%
+   * - top alone
+     - 107.81
+     - 0.64%
+     - 0.69%
+     - 1.25%
+   * - flat
+     - 107.81
+     - 0.84%
+     - 0.88%
+     - 2%
 
 Test
 ----
@@ -269,3 +343,47 @@ The test pins have no register at the hub. `scan_en`, `scan_in` and `scan_out` c
      - shift
      - 12.0 ns
      - 12.0 ns
+
+Design rules
+------------
+
+The libraries characterize slews up to 2.5 ns at the slow corner, with table points at 0.64, 1.26 and 2.51 ns, and limit each output's load to the end of its own tables (0.3 pF for a single-drive cell, doubling with drive strength). The load limit is therefore the libraries', and the constraints add none. The slew limit is tighter than the libraries'. A data edge may take at most 1.0 ns at every corner, an eighth of the 8.333 ns period, which keeps delays inside the tables' dense range below 1.26 ns and keeps a long wire's edge from eating the setup margin of the gate it drives. Sign-off holds every register's clock pin to 150 ps at the typical corner, about 0.25 ns at the slow one, and the constraints allow the clock's roots, gates and trunk twice that, 0.5 ns, because an edge there is rebuilt by each level of the tree below it. Both limits stand in every mode's constraints at both levels, so that the flow's repair buffers what breaks them and the hand-off constraints carry them. Fanout is limited to eight by the libraries.
+
+Parasitics
+----------
+
+Sign-off extracts each level once with the kit's rules and the technology LEF's via resistance (20 ohm a cut on Via1 to Via4), and scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast one. The flow's estimates use resistance and capacitance per micron for each routing layer, fitted by least squares to sign-off's extraction of the routed layouts of both levels (``scripts/fit_rc.py``), with the same via resistance and the same corner scales. The fitted resistance is within 0.6% for nine nets in ten. The capacitance of a single net is within 35%, because a net's pins and neighbours are not a matter of length, but long nets, which set the timing, are fitted closely. The flow's own extraction of a routed level takes the same vias and scales. ``make correlate`` times each routed level's worst 50 setup and 50 hold endpoints on the flow's extraction and on sign-off's, at the slow and fast corners, and fails where the worst slacks differ by more than 50 ps. The flow's extractor reads 3 to 5% more wire capacitance than sign-off's, which leaves the flow slightly pessimistic.
+
+Hand-off
+--------
+
+Each level is handed off with its GDS, LEF abstract, final netlist, Liberty models at the slow, typical and fast corners, sign-off's parasitics at those corners and its constraints for every mode at every corner (``make handoff``, into ``build/handoff/LEVEL/`` with a manifest of the run). The top's abstract is written by the layout tool from its final database. Its models are written by the timer that ``VIEWS_TIMER`` names, the open timer by default, from the final DEF with sign-off's parasitics, one corner a session, under the flow's constraints without the board's driving cell, which the model would otherwise count into every input arc. The partition's models come from its flow, and ``make glcm-views-open`` writes them the same way as the top's into ``build/views/tde_glcm/`` so that the two can be compared. The hand-off constraints are each mode's constraints as the timer reads them on the final netlist, written out whole. Each port budget keeps as its reference pin the register near the mean clock arrival that the constraints picked at that corner, so the files source nothing, and they are written per corner because that register changes between corners. ``make check-handoff-sdc`` reads every file in a bare timer and holds its worst slacks, overall, from the inputs and to the outputs, to those of the source constraints within 1 ps.
+
+``make check-model-top`` compares the top's slow and fast models with the full top at every port under the functional constraints, with every input taking the edge of the board's driver (75 ps at the slow corner, 32 ps at the fast one): the latest and earliest input arrival that meet setup and hold, and the latest and earliest output arrival. Each figure is held to 20 ps. Linear interpolation of the model's load tables, whose first interval runs from the capacitance of the pin's own wire to the next table point, stays within 5 ps of the output drivers' own tables at 30 fF, the edges fall between the same table points as in the full timing, and the remaining 15 ps allow for the writer timing the same paths apart from the check's timer. The user's derates scale a model's arcs and not its setup and hold checks, so a model must hold nominal delays on its output arcs and, on its inputs, the setup and hold margins that the level's own derates give. A gate whose inputs carry one signal must be timed one input at a time, as sign-off's timer does. A model cannot hold two things, which the check therefore leaves out. The resets' bounds by ``set_max_delay -ignore_clock_latency`` are shown and not judged, because the model counts every arc from its clock pin. The wire behind each input pin is one capacitance in the model, about 0.5 pF on the APB pins, whose wires run from the north edge to the band, so a driver at the chip sees all of it at once and appears slower than in the layout. The inputs take an edge rather than a driver for that reason. ``make check-model-glcm`` does the same for the partition, and ``MODEL_VIEWS_tde_glcm`` (or ``MODEL_VIEWS_tde_top``) names another folder of models to check.
+
+Density
+-------
+
+The kit's density rules ask each block for 35 to 55% Activ, at least 15% GatPoly, 35 to 60% of each of Metal1 to Metal5 and 25 to 70% of each top metal over the whole block, and at least 25% of each metal in every 800 um window. Without fill the partition of run R7 had 30.8% Activ, 25.5% Metal1, 9.5 to 18.2% on Metal2 to Metal5 and no TopMetal2. Three steps meet the rules at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - when
+     - layers
+   * - decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) and fill cells in every free site
+     - before detailed routing, so that the router keeps clear of the decap cells' Metal1
+     - Activ, GatPoly
+   * - metal fill of 1 um wide shapes, 4, 2 or 1 um long, 0.5 um from each other and from other metal
+     - after detailed routing
+     - Metal1 to Metal5, and TopMetal1 and TopMetal2 in 10 x 5 um shapes
+   * - TopMetal2 fill in the lanes between the top's straps, drawn into the partition's GDS
+     - after the GDS is written
+     - TopMetal2 at the partition
+
+The partition routes nothing on TopMetal2, which carries the top's supply straps over it (10 um wide, VDD and VSS in each 40 um pitch), so its own metal fill leaves that layer out. Instead the partition's GDS holds 6 um wide fill shapes in the two 10 um lanes between the straps of each pitch, 2 um clear of them, which give the partition alone 30% TopMetal2. The top's own TopMetal2 fill keeps 5 um away from the partitions. Drawing the straps themselves into the partition was tried first: it met the density, but the top's straps then touched the partition's inner metal, which the top's LVS rejects. After the three steps the partition has 39.3% Activ, 25.8% GatPoly, 37.3 to 47.2% on Metal1 to Metal5, 30% TopMetal1 and 30% TopMetal2. The platform's fill rules, with 2 x 5 um shapes 1.0 to 1.2 um apart, had left Metal2 to Metal4 at 24 to 30%.
+
+Sign-off's extraction leaves the metal fill out, and the flow's reports do the same so that the two compare. Counted by the flow's extractor, the fill adds about 14% to the wire load of the worst paths, which costs the partition's worst setup path about 40 ps at the slow corner and would help hold. The margins below are sign-off's, without the fill.
+
+The ECO keeps the decap cells where they are and clears only a room of 10 um around each cell that it adds or moves, which plain fill cells close after routing.
