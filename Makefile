@@ -18,24 +18,28 @@ include flow/handoff.mk
 handoff: gds-glcm abstract-glcm gds-top eco-top
 	$(MAKE) handoff-files
 
-# Every level from its sources to GDS, the sign-off command on each, the hand-off, then the
-# own checks on the final layouts. Each level's release run goes beside its sign-off run, in
-# a folder of its own; the top's runs wait for the partition's, which they read.
+# Every level from its sources to GDS, the sign-off command's release run on each, which
+# compares the figures with runs/signoff.csv, then the hand-off and the own checks on the
+# final layouts. A release run
+# leaves out the kit's extra DRC rules at this size, so the partition's full run goes beside
+# its release run, and the top's DRC with the extra rules beside the top's; the top's runs
+# wait for the partition's, which they read.
 FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/eco/6_final.v
-signoff_pair = $(SIGNOFF) run signoff/$(1).toml --release --out build/signoff/$(1)_release \
-	> build/signoff/$(1)_release.log 2>&1 & release=$$!; \
-	$(SIGNOFF) run signoff/$(1).toml || status=1; \
-	wait $$release || status=1; \
-	grep -E "^(FAIL|SIGNOFF)" build/signoff/$(1)_release.log
+# $(1) level, $(2) command beside its release run, $(3) its log
+signoff_release = $(2) > $(3) 2>&1 & beside=$$!; \
+	$(SIGNOFF) run signoff/$(1).toml --release || status=1; \
+	wait $$beside || status=1; \
+	grep -E "^(FAIL|SIGNOFF)" $(3)
 stage_time = @echo "stage $(1): $$(date -u +%H:%M:%S)"
 signoff:
 	$(call stage_time,layouts)
 	$(MAKE) gds-glcm abstract-glcm gds-top eco-top
 	mkdir -p build/signoff
 	$(call stage_time,sign-off of tde_glcm)
-	@status=0; $(call signoff_pair,tde_glcm); exit $$status
+	@status=0; $(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out build/signoff/tde_glcm_full,\
+		build/signoff/tde_glcm_full.log); exit $$status
 	$(call stage_time,sign-off of tde_top)
-	@status=0; $(call signoff_pair,tde_top); exit $$status
+	@status=0; $(call signoff_release,tde_top,$(MAKE) drc-extra-top,build/signoff/tde_top_extra.log); exit $$status
 	$(call stage_time,hand-off)
 	$(MAKE) handoff-files
 	$(call stage_time,correlation and power)
