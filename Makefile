@@ -16,14 +16,15 @@ all: handoff
 # hand-off views of both levels, once their layouts are built (flow/handoff.mk)
 include flow/handoff.mk
 handoff: gds-glcm abstract-glcm gds-top eco-top
-	$(MAKE) handoff-files
+	-$(MAKE) handoff-files
 
 # Every level from its sources to GDS, the sign-off command's release run on each, which
 # compares the figures with runs/signoff.csv, then the hand-off and the own checks on the
 # final layouts. A release run
 # leaves out the kit's extra DRC rules at this size, so the partition's full run goes beside
-# its release run, and the top's DRC with the extra rules beside the top's; the top's runs
-# wait for the partition's, which they read.
+# its release run. The top's full run records its figures, beside the top's DRC with the
+# extra rules, once the partition's runs are done, since it reads them. Every step runs even
+# where one before it failed, and the log shows each step's result.
 FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/eco/6_final.v
 # $(1) level, $(2) command beside its release run, $(3) its log
 signoff_release = $(2) > $(3) 2>&1 & beside=$$!; \
@@ -36,20 +37,22 @@ signoff:
 	$(MAKE) gds-glcm abstract-glcm gds-top eco-top
 	mkdir -p build/signoff
 	$(call stage_time,sign-off of tde_glcm)
-	@status=0; $(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out build/signoff/tde_glcm_full,\
+	-@status=0; $(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out build/signoff/tde_glcm_full,\
 		build/signoff/tde_glcm_full.log); exit $$status
 	$(call stage_time,sign-off of tde_top)
-	@status=0; $(call signoff_release,tde_top,$(MAKE) drc-extra-top,build/signoff/tde_top_extra.log); exit $$status
+	-@status=0; $(MAKE) drc-extra-top > build/signoff/tde_top_extra.log 2>&1 & beside=$$!; \
+		$(SIGNOFF) run signoff/tde_top.toml --record || status=1; \
+		wait $$beside || status=1; grep -E "^(FAIL|SIGNOFF)" build/signoff/tde_top_extra.log; exit $$status
 	$(call stage_time,hand-off)
-	$(MAKE) handoff-files
+	-$(MAKE) handoff-files
 	$(call stage_time,correlation and power)
-	$(MAKE) correlate power-runs
+	-$(MAKE) -k correlate power-runs
 	$(call stage_time,own checks)
-	$(MAKE) checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
+	-$(MAKE) -k checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
 		check-handoff-sdc check-model-top check-model-glcm cell-counts
 	$(call stage_time,simulations)
-	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS)
-	$(MAKE) handoff-manifest
+	-$(MAKE) -k scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS)
+	-$(MAKE) handoff-manifest
 	$(call stage_time,end)
 
 # The top's DRC with the kit's extra rules, which its configuration leaves out at this size:

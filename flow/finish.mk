@@ -5,5 +5,3 @@
 export USE_FILL = 1
 export DENSITY_FILL_RULES = $(FLOW_DIR)/fill.json
 export PRE_DENSITY_FILL_TCL = $(FLOW_DIR)/scripts/fill_layers.tcl
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/scripts/fill_clear.tcl
-export FILL_CLEAR_MARGIN = 5

@@ -38,7 +38,6 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).key
 	$(if $(7),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_$(7) \
 		REPORT_DB=$(5).odb REPORT_SDC=$(call report_sdc,$(5)) REPORT_NAME=$(7) > /dev/null)
 	$(if $(filter global,$(2)),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow > /dev/null)
-	$(if $(filter final,$(2)),$(GDS_FINISH_$(1)))
 	cp $$< $$@
 
 .PHONY: $(2)-$(1)
@@ -78,8 +77,7 @@ $(eval $(call stage,$(1),groute,cts,do-5_1_grt,5_1_grt,$(FLOW_DIR)/route.mk $(FL
 $(eval $(call stage,$(1),route,groute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,$(FLOW_DIR)/route.mk \
 	$(FLOW_DIR)/scripts/fill_rows.tcl,route))
 $(eval $(call stage,$(1),final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final,$(FLOW_DIR)/route.mk \
-	$(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/fill_layers.tcl $(FLOW_DIR)/scripts/fill_clear.tcl $(FLOW_DIR)/fill.json \
-	$(FLOW_DIR)/scripts/gds_straps.py,final))
+	$(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/fill_layers.tcl $(FLOW_DIR)/fill.json,final))
 
 .PHONY: picture-$(1) routed-picture-$(1)
 picture-$(1): $(FLOW_BUILD)/$(1)/stamps/repair.done
@@ -106,17 +104,6 @@ TOP_NETLIST ?= $(PROJECT_DIR)/build/synth/tde_top/synth.v
 FLOW_ARGS_tde_glcm = SYNTH_NETLIST_FILES=$(GLCM_NETLIST)
 FLOW_ARGS_tde_top = SYNTH_NETLIST_FILES=$(TOP_NETLIST) GLCM_VIEWS=$(FLOW_BUILD)/tde_glcm
 
-# The top's TopMetal2 straps over a partition take 0 to 10 and 20 to 30 um of each 40 um
-# pitch from its west edge (flow/tde_top/pdn.tcl). The lanes between them, 2 um clear of
-# the straps, hold the partition's own TopMetal2 fill, and the top's fill on that layer keeps
-# out of the partitions (fill_clear.tcl).
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TOP_STRAP_PITCH = 40
-PARTITION_TM2_LANES = 12 18 32 38
-partition_lanes = $(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/gds_straps.py --cell tde_glcm \
-	--pitch $(TOP_STRAP_PITCH) --lanes $(PARTITION_TM2_LANES)
-GDS_FINISH_tde_glcm = $(partition_lanes) --gds $(FLOW_BUILD)/tde_glcm/6_final.gds > $(FLOW_BUILD)/tde_glcm/logs/gds_lanes.log
-
 $(eval $(call level_stages,tde_glcm,$(GLCM_NETLIST)))
 
 # Partition views for the top: the abstract, then one timing view a session, from the routed
@@ -137,7 +124,7 @@ glcm_views_spef = $(GLCM_VIEWS_PARASITICS)/parasitics/$(glcm_signoff_corner_$(1)
 GLCM_VIEWS_STAGE = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),final,repair)
 GLCM_VIEWS_DB = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),6_views,3_views)
 $(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc \
-	$(FLOW_DIR)/scripts/views_parasitics.tcl $(FLOW_DIR)/scripts/gds_straps.py $(wildcard $(PROJECT_DIR)/tools/views_timing.tcl)
+	$(FLOW_DIR)/scripts/views_parasitics.tcl $(wildcard $(PROJECT_DIR)/tools/views_timing.tcl)
 	cp $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_FROM).odb $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).odb
 	$(if $(filter 6_final,$(GLCM_VIEWS_FROM)),cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tde_glcm.toml \
 		-D flow=$(FLOW_BUILD)/tde_glcm --only parasitics --out $(GLCM_VIEWS_PARASITICS))

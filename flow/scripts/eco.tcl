@@ -292,7 +292,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # fill and supplies: plain fill cells in the cleared rooms, since the router has passed
 filler_placement $::env(ECO_FILL_CELLS)
 density_fill -rules $::env(DENSITY_FILL_RULES)
-source [file join [file dirname [info script]] fill_clear.tcl]
 global_connect
 check_placement -verbose
 report_slacks "after routing"

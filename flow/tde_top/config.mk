@@ -57,10 +57,6 @@ export REPAIR_SETUP_MARGIN = 0.25
 # route
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
 export ANTENNA_TCL = $(LEVEL_DIR)/antenna.tcl
-
-# finish: the partitions fill their own TopMetal2 between the top's straps
-export FILL_CLEAR_MASTERS = tde_glcm
-export FILL_CLEAR_LAYERS = TopMetal2
 export ANTENNA_CELL = sg13g2_antennanp
 
 # finish
