@@ -42,7 +42,7 @@ The flow's estimates now take per-layer values fitted by least squares to sign-o
      - +6
      - +1
 
-The top is compared before its ECO, on sign-off's extraction of the same layout. The per-endpoint tables of R8 are in ``r08_correlation/``.
+The top is compared before its ECO, on sign-off's extraction of the same layout. The per-endpoint tables of R8, as scripts/correlate.py wrote them for ``make correlate``, are in ``r08_correlation/``.
 
 Design rules
 ------------
@@ -58,17 +58,19 @@ A first form of this repair, by repair_design, put a buffer in the channel that 
 Density
 -------
 
-The kit's density rules were checked for the first time. R7's partition failed Activ (30.8% against 35%), Metal1 to Metal5 (9.5 to 25.5% against 35%, and the 800 um windows of Metal2 to Metal5) and TopMetal2 (0%). Decap cells now fill the rows before detailed routing, metal fill of 1 um shapes follows the routing, and the partition's GDS carries the top's TopMetal2 straps over it (Garrya-TDE plan, section Density). The partition's density run::
+The kit's density rules were checked for the first time. R7's partition failed Activ (30.8% against 35%), Metal1 to Metal5 (9.5 to 25.5% against 35%, and the 800 um windows of Metal2 to Metal5) and TopMetal2 (0% against 25%). Decap cells now fill the rows before detailed routing and metal fill of 1 um shapes follows the routing (Garrya-TDE plan, section Density). The partition's density run::
 
    Activ      Density % = 39.32%  [Min = 35.00%,  Max = 55.00%]
    Metal2     Density % = 37.42%  [Min = 35.00%,  Max = 60.00%]
    Metal3     Density % = 37.30%  [Min = 35.00%,  Max = 60.00%]
-   TopMetal2  Density % = 50.00%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+TopMetal2 carries the top's straps over the partition. Two ways to give the partition TopMetal2 of its own were tried and both failed at sign-off. The straps drawn into the partition's GDS gave it 50%, but the top's LVS found 360 places where the top's wires touch the partition's inner metal. Fill in the lanes between the straps gave 30%, but broke the kit's largest filler size (TM2Fil.a1, 138 markers), and the lanes are too narrow for the kit's 3 um from a filler to drawn TopMetal2 (TM2Fil.c). The partition's TopMetal2 density stands open in signoff/pending with its figure, and the top is open with it.
 
 Sign-off
 --------
 
-Partition, layout of commit b1be6ef::
+Partition, layout of commit b1be6ef, run with the straps drawn into its GDS, whose layout is the same as the release's but for TopMetal2::
 
    PASS  slack        84 of 84 items passed, 224 s
    PASS  drc          3 of 3 items passed, 1458 s
@@ -76,35 +78,6 @@ Partition, layout of commit b1be6ef::
    figures: ... die_area_um2=1.3029e+06 ... power_mw=12.183 period_ns=8.333 setup_slack_ns=0.62633 hold_slack_ns=0.047233
    SIGNOFF PASS tde_glcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Top, layout of commit 81ed0aa: see below.
+The top was signed off twice during the closure, both times on layouts that later changed. On the first density layout the electrical check failed on `prdata[21]` at 1.125 ns, the pin that repair_design had made worse. With the ECO's driver move every timing and electrical check passed (slack 90 of 90 items, electrical 37 of 37), but LVS failed on the partition's drawn TopMetal2 straps, as described above, and the run was stopped. The top's sign-off with the final flow is that of the release run R9.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - R7, partition
-     - R8, partition
-     - R7, top
-     - R8, top
-   * - setup slack, all modes
-     - +0.437 ns
-     - +0.626 ns
-     - +0.233 ns
-     - TOP_SETUP
-   * - hold slack, all modes
-     - +0.056 ns
-     - +0.047 ns
-     - +0.066 ns
-     - TOP_HOLD
-   * - cells added or changed by the ECO
-     -
-     -
-     - 2 added
-     - 1 moved
-   * - density rules
-     - not checked
-     - pass
-     - not checked
-     - TOP_DENSITY
-
-The partition's hold slack is 9 ps less than in R7, at the fast corner into a bank's BIST inputs; the flow's hold repair aims at 0.1 ns, and detailed routing takes about 50 ps of it.
+The partition's hold slack is 9 ps less than in R7 (+0.047 against +0.056 ns), at the fast corner into a bank's BIST inputs; the flow's hold repair aims at 0.1 ns, and detailed routing takes about 50 ps of it. Its setup slack rose from +0.437 to +0.626 ns.
