@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command, with the commit it w
 
 The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a report, a review or a failing test.
 
-Both levels are signed off by run R7 (SIGNOFF PASS at each level). Open at both levels: the kit's density rules, which the sign-off command did not check, and the top's extra DRC rules, which its configuration leaves out at this size. The flat IR run through the partitions' grids, in the functional workload only, gives 0.75% at worst (Garrya-TDE plan, section Power).
+Release 1.0 is commit 2875240, built by run R9 from a clean checkout. It is not signed off: the partition's TopMetal2 density (0% against 25%) is open in signoff/pending, and the top is open with it. Every other check of the partition passes (SIGNOFF OPEN), and the top's checks that had ended when the record was written pass; its DRC, LVS and DRC with the extra rules were still running. Run R8 closed the flow's parasitics against sign-off's, the slew limits and the density fill (r08_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +131,25 @@ Both levels are signed off by run R7 (SIGNOFF PASS at each level). Open at both 
      - 0 (main rules)
      - 313,113
      - `both levels signed off <r07_both_signed_off.rst>`_
+   * - R8
+     - a84bc90 to 81ed0aa
+     - both
+     - sign-off (partition), ECO (top)
+     - +0.626 / +0.378
+     - 0
+     - +0.047 / +0.037
+     - 
+     - partition clean but TopMetal2 density
+     - 325,732 / 324,144
+     - `closure at the cause <r08_closure.rst>`_
+   * - R9
+     - 2875240
+     - both
+     - release 1.0, sign-off
+     - +0.626 / +0.345
+     - 0
+     - +0.047 / +0.021
+     - 
+     - partition open (TopMetal2 density); top not ended
+     - 325,732 / 323,248
+     - `release 1.0 <r09_release.rst>`_

@@ -6,38 +6,40 @@ Garrya-TDE is the defect patch texture and gradient descriptor engine of a wafer
 
 *The routed top after its ECO, run R7: the four partitions in a row over the band with the line buffers, the staging memory and the control logic. Pictures of both levels, placed and routed, are in [doc/figures](doc/figures).*
 
-**Status.** Both levels are laid out to GDS from the frozen RTL (commit e01b9c1) and the flow of commit f8fb64c, and both are signed off: the sign-off command gives **SIGNOFF PASS** for `tde_glcm` and for `tde_top` in run R7 (see [runs/](runs/README.rst)), with nothing on the pending list. Not checked by that run: the kit's density rules at both levels and its extra DRC rules at the top, which the top's configuration leaves out at this size. The own checks below pass on the same layouts, the flat IR run through the partitions' grids included (functional workload only).
+**Status: release 1.0, not signed off.** Release 1.0 is commit 2875240, built from a clean checkout on an empty build area by one `make signoff` (run R9, [runs/r09_release.rst](runs/r09_release.rst)). Both levels are laid out to GDS from the frozen RTL (commit e01b9c1). The sign-off command gives **SIGNOFF OPEN** for `tde_glcm`: every check passes except the kit's TopMetal2 density rule for the partition alone (0% against 25%), which is open in signoff/pending, because that layer carries the top's supply straps and fill over the partition. `tde_top` is open with it, since a top needs its partition's run to pass. The top's sign-off run passed every check that had finished when this commit was made (timing, electrical, power, IR, bench, mutants, routing); its DRC, LVS and the DRC with the extra rules were still running, and their results go in the run record when they end. The kit's density rules are now checked at both levels; the top's DRC with the extra rules runs beside its sign-off run and had not ended at this commit. Open items and what was not checked are listed below and in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the sign-off command and the project's own checks on the routed layouts of run R7 in [runs/](runs/README.rst) (layouts of commit f8fb64c); slow corner (1.08 V, 125 C) unless stated.
+Figures are from run R9 (release 1.0, commit 2875240) unless stated; slow corner (1.08 V, 125 C) unless stated. The partition's sign-off figures equal those of its run R8 on the same layout.
 
 | target | limit | partition `tde_glcm` | top `tde_top` | by |
 |---|---|---|---|---|
-| core clock, setup, all modes | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.437 ns | +0.233 ns | sign-off |
-| hold, slow and fast | 0 ns, 0.05 ns uncertainty | +0.056 ns | +0.066 ns | sign-off |
-| APB clock, asynchronous | 50 MHz | | met | sign-off |
-| test clock, shift | 20 MHz | met | met | sign-off |
-| flat timing across the hierarchy, slow and fast | 0 ns | | setup +0.484 ns, hold +0.074 ns (flow's extraction) | own script |
-| clock insertion, any flop or memory pin | 5.1 ns | 1.167 ns | 3.798 ns (partition sinks included) | own script |
-| skew per domain | 0.8 ns | 0.155 ns | 0.360 ns | own script |
-| shift slot separation at every sink | 8 ns | | 8.030 ns | own script |
-| partition shape and utilization | about 1.5:1, 52% | 920 x 1,416 um (1:1.54), 52.2% | | own script |
-| channels between partitions | 40 um, plain | | 40 um, no cells | own script |
-| static IR, functional | 0.6% / 1.0% | 0.019% | pass | sign-off |
-| static IR, functional, at 1.25 times the power | 0.75% / 1.25% | 0.10% | 0.59% | own script |
-| static IR, shift at 50% toggling, at 1.25 times | 0.75% / 1.25% | 0.06% | 0.52% | own script |
-| static IR, flat through the partitions' grids, functional, at 1.25 times | 2% per rail | | 0.72% VDD, 0.75% VSS | own script |
-| hold buffers | under 10% of cell area | 0.68% | 1.63% | own script |
-| power, workload | | 12.96 mW | 80.6 mW (whole top) | sign-off |
+| outline | 1,330,000 / 7,500,000 um2 | 1,302,867 um2 | 7,357,101 um2 | sign-off |
+| core clock, setup, all modes | 120 MHz, 0.25 ns uncertainty, 5% OCV | +0.626 ns | +0.345 ns | sign-off |
+| hold, slow and fast, all modes | 0 ns, 0.05 ns uncertainty | +0.047 ns | +0.021 ns | sign-off |
+| flow against sign-off, worst setup and hold, slow and fast | 50 ps | +3 / +14 ps slow, +7 / +8 ps fast | -14 / +22 ps slow, -7 / +6 ps fast | own script |
+| slews, data and clock | 1.0 ns, 0.5 ns | met | met | sign-off |
+| flat timing across the hierarchy, four modes, slow and fast, on sign-off's parasitics | 0 ns | | not run at this commit (it waits for the top's sign-off run) | own script |
+| clock insertion, any flop or memory pin | 5.1 ns | 1.208 ns | 3.420 ns (clk), 1.596 ns (pclk) | own script |
+| skew per domain | 0.8 ns | 0.187 ns | 0.227 ns | own script |
+| shift slot separation at every sink | 8 ns | | 8.106 ns | own script |
+| static IR, functional, at 1.25 times the heaviest workload (hazards run) | 0.75% / 1.25% | 0.14% VDD, 0.09% VSS | 0.56% VDD, 0.55% VSS | own script |
+| static IR, shift at 50% toggling, at 1.25 times | 0.75% / 1.25% | 0.07% VDD, 0.07% VSS | 0.50% VDD, 0.47% VSS | own script |
+| static IR, flat through the partitions' grids, at 1.25 times, functional and shift | 2% per rail | | functional 0.69% VDD, 0.66% VSS; shift not finished at this commit | own script |
+| hold buffers | under 10% of cell area | 0.79% | 1.91% | own script |
+| power, workload (sign-off) | | 12.18 mW | 81.8 mW in the hazards run (own figure; sign-off's not finished at this commit) | sign-off |
+| power of each testbench run, whole chip | | | workload 77.3 mW, hazards 81.8 mW, capture 75.3 mW, memory BIST 104.3 mW (typical corner) | own script |
 | throughput, patterned workload | 3,700 cycles a pair | | 3,118 cycles | bench |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | passed | 26 of 30, 20 of 20 | sign-off |
-| scan chains within a group, balanced | 5% | | 40 chains, 313 to 326 flops (4.0%) | own script |
-| shift simulation through every chain, final netlist | pass | pass | pass | own script |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | passed | passed | sign-off |
+| scan shift through every chain, staggered clocks, final netlist | pass | pass, 8 chains | pass, 40 chains in 5 groups | own script |
 | four-state reset, final netlist | no control output unknown | pass | pass | own script |
-| memory BIST, final netlist, and a faulty memory flagged | pass | | pass | sign-off, fault bench |
-| DRC, LVS | clean | clean (main and extra rules), clean | clean (main rules), clean | sign-off |
-| cells | 14,500 / 15,000 (estimates) | 16,262 | 14,169 | synthesis |
+| memory BIST on the final netlist, and a faulty memory flagged | pass | | pass | sign-off, fault bench |
+| timing models against the full level at the ports | 20 ps | within 4 ps | within 15 ps; hand-off constraints time as the source ones in all 24 mode and corner pairs | own script |
+| DRC main and extra rules, density, LVS | clean | main and extra clean, density open (TopMetal2), LVS clean | not finished at this commit: the top's DRC, LVS and extra-rule DRC were still running | sign-off |
+| cells, synthesized | 14,500 / 15,000 (estimates) | 16,262 | 14,169 | synthesis |
+| standard cells placed (no fill, tap, decap or antenna cells) | about 73,000 for the chip | 19,755 | 19,222; chip 98,242 (+34.6%) | own script |
+
+Not checked: the insides of the memories in DRC and LVS (the kit's black boxes), and the chip-level assembly around `tde_top`. The own checks of the supply drop take the cells' power as spread evenly and do not scale exactly with it (a partition with no power still shows 0.08%), so they read pessimistic.
 
 ## Layout of the repository
 
@@ -73,8 +75,11 @@ Other targets:
 | `make synth-glcm synth-top` | synthesis of each level |
 | `make place-glcm abstract-glcm place-top` | floorplan and placement of each level, and the partition's views |
 | `make gds-glcm abstract-glcm gds-top eco-top` | both levels to GDS, the partition's views, and the top's ECO on sign-off's parasitics |
-| `make handoff` | all of the above, with the GDS, netlists, parasitics, views and constraints copied to `build/handoff/` |
-| `make signoff` | the hand-off from a clean checkout, the sign-off command on each level, then every own check on the final layouts |
+| `make handoff` | all of the above, with the GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in `build/handoff/` |
+| `make signoff` | both levels to GDS, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run |
+| `make correlate` | the flow's final timing of each level against sign-off's, endpoint by endpoint |
+| `make power-runs` | the power of each testbench run on the final netlists |
+| `make cell-counts` | placed standard cells of both levels and of the chip |
 | `make checks` | the own checks of clocks, hold buffers, channels, IR and flat timing; `make checks-bad` shows each failing on a bad input |
 | `make scan-shift reset-xcheck` | scan shift simulation through every chain, four-state reset check |
 | `make bench` | the testbench through the sign-off command |
