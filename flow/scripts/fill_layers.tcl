@@ -9,3 +9,7 @@ for layer in sys.argv[3:]:
     del rules["layers"][layer]
 json.dump(rules, open(sys.argv[2], "w"), indent=1)
 } $::env(DENSITY_FILL_RULES) $::env(FILL_CONFIG) {*}[expr {[info exists ::env(FILL_SKIP_LAYERS)] ? $::env(FILL_SKIP_LAYERS) : ""}]
+
+if {[info exists ::env(LANE_FILL_TCL)]} {
+  source $::env(LANE_FILL_TCL)
+}

@@ -25,5 +25,7 @@ export MACRO_ROWS = *u_bank_test* *u_bank_ref*
 export ANTENNA_TCL = $(LEVEL_DIR)/antenna.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 
-# finish: TopMetal2 over the partition carries the top's straps and fill
+# finish: TopMetal2 over the partition carries the top's straps, and its own fill only in the
+# lanes between them
 export FILL_SKIP_LAYERS = TopMetal2
+export LANE_FILL_TCL = $(LEVEL_DIR)/lane_fill.tcl

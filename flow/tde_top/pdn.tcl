@@ -19,7 +19,7 @@ set core [$block getCoreArea]
 set core_llx [$block dbuToMicrons [$core xMin]]
 set core_lly [$block dbuToMicrons [$core yMin]]
 set pitch $::env(GRID_PITCH)
-set width 10.0
+set width $::env(TOP_STRAP_WIDTH)
 set spacing [expr {$pitch / 2.0 - $width}]
 
 # top metal first: a VDD strap over each partition VDD pin, 10 um inside the partition's west
