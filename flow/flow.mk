@@ -124,8 +124,10 @@ glcm_views_spef = $(GLCM_VIEWS_PARASITICS)/parasitics/$(glcm_signoff_corner_$(1)
 GLCM_VIEWS_STAGE = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),final,repair)
 GLCM_VIEWS_DB = $(if $(filter 6_final,$(GLCM_VIEWS_FROM)),6_views,3_views)
 $(GLCM_ABSTRACT): $(FLOW_BUILD)/tde_glcm/stamps/$(GLCM_VIEWS_STAGE).done $(PROJECT_DIR)/constraints/tde_glcm.views.sdc \
-	$(FLOW_DIR)/scripts/views_parasitics.tcl $(wildcard $(PROJECT_DIR)/tools/views_timing.tcl)
+	$(FLOW_DIR)/scripts/views_parasitics.tcl $(FLOW_DIR)/scripts/views_fill.tcl $(wildcard $(PROJECT_DIR)/tools/views_timing.tcl)
 	cp $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_FROM).odb $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).odb
+	VIEWS_DB=$(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).odb $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) \
+		$(FLOW_DIR)/scripts/views_fill.tcl > $(FLOW_BUILD)/tde_glcm/logs/views_fill.log
 	$(if $(filter 6_final,$(GLCM_VIEWS_FROM)),cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tde_glcm.toml \
 		-D flow=$(FLOW_BUILD)/tde_glcm --only parasitics --out $(GLCM_VIEWS_PARASITICS))
 	echo "source $(PROJECT_DIR)/constraints/tde_glcm.views.sdc" > $(FLOW_BUILD)/tde_glcm/$(GLCM_VIEWS_DB).sdc
