@@ -21,9 +21,9 @@ handoff: gds-glcm abstract-glcm gds-top eco-top
 # Every level from its sources to GDS, the sign-off command's release run on each, which
 # compares the figures with runs/signoff.csv, then the hand-off and the own checks on the
 # final layouts. A release run leaves out the kit's extra DRC rules at this size, so the
-# partition's full run goes beside its release run. The top's figures are recorded beside the
-# partition's runs by the checks that give them, and the top's release run follows once the
-# partition's runs are done, since it reads them, beside the top's DRC with the extra rules.
+# partition's full run goes beside its release run. The top reads the partition's runs, for
+# the levels check and for the partitions' power, so its figures are recorded after them by the
+# checks that give them, and its release run follows, beside its DRC with the extra rules.
 # Every step runs even where one before it failed, and the log shows each step's result.
 FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/eco/6_final.v
 # $(1) level, $(2) command beside its release run, $(3) its log
@@ -38,12 +38,11 @@ signoff:
 	$(call stage_time,layouts)
 	$(MAKE) gds-glcm abstract-glcm gds-top eco-top
 	mkdir -p build/signoff
-	$(call stage_time,sign-off of tde_glcm and the top's figures)
-	-@status=0; $(SIGNOFF) run signoff/tde_top.toml --record --only $(TOP_FIGURE_CHECKS) \
-		--out build/signoff/tde_top_figures > build/signoff/tde_top_figures.log 2>&1 & figures=$$!; \
-		$(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out build/signoff/tde_glcm_full,\
-		build/signoff/tde_glcm_full.log); wait $$figures || status=1; \
-		grep -E "^(FAIL|SIGNOFF)" build/signoff/tde_top_figures.log; exit $$status
+	$(call stage_time,sign-off of tde_glcm)
+	-@status=0; $(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out build/signoff/tde_glcm_full,\
+		build/signoff/tde_glcm_full.log); exit $$status
+	$(call stage_time,the top's figures)
+	-$(SIGNOFF) run signoff/tde_top.toml --record --only $(TOP_FIGURE_CHECKS) --out build/signoff/tde_top_figures
 	$(call stage_time,sign-off of tde_top)
 	-@status=0; $(call signoff_release,tde_top,$(MAKE) drc-extra-top,build/signoff/tde_top_extra.log); exit $$status
 	$(call stage_time,hand-off)
