@@ -184,9 +184,9 @@ Every partition has all its ports on its south edge, on Metal2 and Metal4, facin
 Power
 -----
 
-Each rail enters at six taps on TopMetal2, three on the north edge and three on the south. A tap is a 6 um wide and 10 um long piece of strap at the die edge, on the strap of its net nearest a sixth, a half and five sixths of the width. TopMetal2 is the highest metal of the kit, so the chip must join each tap on TopMetal2 from outside the outline. All six taps of each rail must be fed, since the IR checks feed the block at those six alone, and a variant fed at one tap a rail fails them.
+Each rail enters at six taps on TopMetal2, three on the north edge and three on the south. A tap is a 6.2 um wide and 10 um long piece of strap at the die edge, on the strap of its net nearest a sixth, a half and five sixths of the width. TopMetal2 is the highest metal of the kit, so the chip must join each tap on TopMetal2 from outside the outline. All six taps of each rail must be fed, since the IR checks feed the block at those six alone, and a variant fed at one tap a rail fails them.
 
-The top runs its 6 um TopMetal2 straps north and south over the whole block, VDD and VSS once in each 40 um pitch, and joins them east and west on TopMetal1 in the edge margins and along the band. The current from the taps therefore reaches the band on the top's own metal.
+The top runs its 6.2 um TopMetal2 straps north and south over the whole block, VDD and VSS once in each 40 um pitch, and joins them east and west on TopMetal1 in the edge margins and along the band. The current from the taps therefore reaches the band on the top's own metal.
 
 Power of the testbench runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,7 +578,7 @@ Density and fill
 
 Both levels are handed off with their fill, and sign-off runs the kit's density rules on each level's GDS as delivered. Decap and fill cells take every free site before detailed routing, metal fill follows the routing (1 um wide shapes on Metal1 to Metal5 and 10 x 5 um shapes on the top metals), and each partition then receives its own TopMetal2 fill in the lanes between the top's straps.
 
-The partitions route nothing on TopMetal2, which carries the top's straps over them. Counted from each partition's west edge, the VDD straps are centred at 10 um and the VSS straps at 30 um, repeating every 40 um. The 14 um lanes between them hold the partition's own fill, pieces 7.8 um wide and 9.8 um long centred at 20 um, 40 um and so on, 3.1 um clear of the straps and of each other, which cover 28.8% of the partition. The fill is part of the partition's database and GDS. The partition's abstract shows nothing on TopMetal2, because the abstract writer would turn the fill into one obstruction over the whole partition and so keep the top's grid from reaching it, and the top's abstract covers TopMetal2 with the same single obstruction as every other layer.
+The partitions route nothing on TopMetal2, which carries the top's straps over them. Counted from each partition's west edge, the VDD straps are centred at 10 um and the VSS straps at 30 um, repeating every 40 um. The 13.8 um lanes between them hold the partition's own fill, pieces 7.6 um wide and 9.8 um long centred at 20 um, 40 um and so on, 3.1 um clear of the straps and of each other, which cover 28.0% of the partition. The fill is part of the partition's database and GDS. The partition's abstract shows nothing on TopMetal2, because the abstract writer would turn the fill into one obstruction over the whole partition and so keep the top's grid from reaching it, and the top's abstract covers TopMetal2 with the same single obstruction as every other layer.
 
 The chip must place no wire, via or fill of its own on any layer inside the block's outline, and its fill step must leave the outline out. A chip shape on TopMetal2 in a lane would merge with the partition's fill or break its spacing to the fill and the straps, faults that neither level's DRC or LVS could see because they ran without the chip's metal. The block meets the layer's density with what it holds, so it needs no fill from the chip.
 

@@ -379,7 +379,7 @@ The kit's density rules ask each block for 35 to 55% Activ, at least 15% GatPoly
      - after detailed routing
      - Metal1 to Metal5, and TopMetal1 and TopMetal2 in 10 x 5 um shapes
 
-The partition routes nothing on TopMetal2, which carries the top's supply straps over it, so the metal fill of the table leaves that layer out at the partition. The top's straps are 6 um wide, VDD centred 10 um inside each partition's west edge and VSS 20 um further, in every 40 um pitch. The 14 um lanes between them take the partition's own TopMetal2 fill: pieces 7.8 um wide and 9.8 um long, 3.1 um from the straps and from each other, which keeps the kit's 3 um from a filler to drawn TopMetal2 and to the next filler and its largest filler size of 10 um. The pieces cover 28.8% of the partition against the 25% minimum. With the 10 um straps of run R8 the lanes were 10 um wide and could hold no filler of the least width of 5 um at 3 um from both straps, and drawing straps into the partition is no way out, since the top's LVS rejects its straps touching a partition's inner metal. After the two steps the partition has 39.3% Activ, 25.8% GatPoly, 37.3 to 47.2% on Metal1 to Metal5 and 30% TopMetal1. The platform's fill rules, with 2 x 5 um shapes 1.0 to 1.2 um apart, had left Metal2 to Metal4 at 24 to 30%.
+The partition routes nothing on TopMetal2, which carries the top's supply straps over it, so the metal fill of the table leaves that layer out at the partition. The top's straps are 6.2 um wide, VDD centred 10 um inside each partition's west edge and VSS 20 um further, in every 40 um pitch. The 13.8 um lanes between them take the partition's own TopMetal2 fill: pieces 7.6 um wide and 9.8 um long, 3.1 um from the straps and from each other, which keeps the kit's 3 um from a filler to drawn TopMetal2 and to the next filler and its largest filler size of 10 um. The pieces cover 28.0% of the partition against the 25% minimum. The straps are not 6 um wide, the width of the partition's TopMetal1 straps, because the two levels' via stacks would then share names with different enclosures, and the GDS merge would join each such pair into one cell that is too wide for the top's stacks (5,220 TopMetal1 width errors in run R10). ``make check-via-names`` compares the via definitions that the two levels share by name. With the 10 um straps of run R8 the lanes were 10 um wide and could hold no filler of the least width of 5 um at 3 um from both straps, and drawing straps into the partition is no way out, since the top's LVS rejects its straps touching a partition's inner metal. After the two steps the partition has 39.3% Activ, 25.8% GatPoly, 37.3 to 47.2% on Metal1 to Metal5 and 30% TopMetal1. The platform's fill rules, with 2 x 5 um shapes 1.0 to 1.2 um apart, had left Metal2 to Metal4 at 24 to 30%.
 
 Sign-off's extraction leaves the metal fill out, and the flow's reports do the same so that the two compare. Counted by the flow's extractor, the fill adds about 14% to the wire load of the worst paths, which costs the partition's worst setup path about 40 ps at the slow corner and would help hold. The margins below are sign-off's, without the fill.
 

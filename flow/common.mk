@@ -29,9 +29,12 @@ export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # supply straps repeat every GRID_PITCH at both levels, so that the top's lie over the partitions'
 export GRID_PITCH = 40
-# The top's TopMetal2 straps are 6 um wide, so that each 14 um lane between them over a
-# partition holds the partition's own TopMetal2 fill, 3 um clear of the straps.
-export TOP_STRAP_WIDTH = 6
+# The top's TopMetal2 straps are 6.2 um wide, so that each 13.8 um lane between them over a
+# partition holds the partition's own TopMetal2 fill, 3 um clear of the straps. They must not
+# be 6 um, the width of the partition's TopMetal1 straps: the two levels' via stacks then get
+# the same names with other enclosures, and the GDS merge joins each pair into one cell
+# (5,220 TopMetal1 width errors at the top).
+export TOP_STRAP_WIDTH = 6.2
 
 # scan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

@@ -69,11 +69,13 @@ checks_timing = CHECK_LIBS="$(call checks_libs,$(1),$(3))" CHECK_SPEF="$(checks_
 	CHECK_SDC="$(CHECKS_PROJECT)/constraints/$(1).$(2).sdc"
 
 .PHONY: checks check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func flat-timing
+.PHONY: check-via-names check-via-names-bad
 .PHONY: flat-netlists checks-bad check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad flat-timing-bad
 
-checks: check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func check-ir-flat check-ir-flat-shift flat-timing
+checks: check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func check-ir-flat check-ir-flat-shift flat-timing \
+	check-via-names
 checks-bad: check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad check-ir-flat-bad check-ir-flat-shift-bad \
-	flat-timing-bad
+	flat-timing-bad check-via-names-bad
 
 # Clock insertion and skew in functional mode, and the shift slots in shift mode. The
 # partition runs first at each corner and leaves its sinks' spread after its clock pin,
@@ -135,6 +137,17 @@ check-channels-bad:
 	@! $(call checks_channels,channels_bad,CHECK_EDIT=$(CHECKS_CASES)/channel_wide.tcl)
 	grep -q "^MISS channels: u_glcm2-u_glcm3 is 60.00 um wide" $(CHECKS_BUILD)/tde_top/channels_bad.log
 	grep -q "^MISS channels: channel_case .* stands in u_glcm0-u_glcm1" $(CHECKS_BUILD)/tde_top/channels_bad.log
+
+# vias that both levels' layouts name alike, which the GDS merge joins into one cell
+check-via-names:
+	python3 $(CHECKS_SCRIPTS)/check_via_names.py $(checks_def_tde_glcm) $(checks_def_tde_top)
+
+check-via-names-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! python3 $(CHECKS_SCRIPTS)/check_via_names.py $(CHECKS_CASES)/via_names_partition.def \
+		$(CHECKS_CASES)/via_names_top.def > $(CHECKS_BUILD)/via_names_bad.log
+	cat $(CHECKS_BUILD)/via_names_bad.log
+	grep -q "^MISS via: via5_6_6000_2000_1_6_840_840 differs" $(CHECKS_BUILD)/via_names_bad.log
 
 # Static IR drop at the typical corner at 1.25 times the power, against each level's
 # share of the drop, which its locked limits give at the workload's power. In shift
