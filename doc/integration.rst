@@ -1,7 +1,7 @@
 Garrya-TDE integration notes
 ============================
 
-Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,896 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.0 is built and signed off by run R9 from commit 2875240. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
+Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,896 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.0 is built and signed off by run R11 from commit 98621bc. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
 
 .. list-table::
    :header-rows: 1
@@ -95,23 +95,23 @@ The sign-off command times the top through the partition's model, and it neither
    * - sign-off command, release run of each level
      - timing in all four modes at slow and fast on its own extraction, port budgets, slews, power, static IR at the workload's power, DRC (main rules and density), LVS, antennas, the testbench on the final netlists, equivalence
      - SIGNOFF PASS
-     - `tde_glcm` SIGNOFF OPEN (TopMetal2 density of the partition alone), `tde_top` open with the partition; DRC and LVS not ended at release
+     - SIGNOFF PASS at both levels, in the release run and in the full run
    * - DRC with the kit's extra rules (the partition's full run, ``make drc-extra-top``)
      - the GDS of each level
      - no marker
-     - `tde_glcm` clean, `tde_top` not ended at release
+     - clean at both levels
    * - ``make check-model-top``, ``make check-model-glcm``
      - each level's slow and fast model against the full level at every port in the func mode: latest and earliest input arrival that meet setup and hold, latest and earliest output arrival, with input edges of 75 ps (slow) and 32 ps (fast)
      - 20 ps
-     - worst 14.6 ps at the top, 3.4 ps at the partition
+     - worst 15.4 ps at the top, 3.4 ps at the partition
    * - ``make check-handoff-sdc``
      - each written SDC, read alone in a bare timer, against its source constraints: worst slack overall, from the inputs and to the outputs, 12 mode and corner pairs a level
      - 1 ps
-     - worst 1 ps
+     - all 24 pairs within the bar
    * - ``make flat-timing``
      - both levels flat on sign-off's extraction of each, modes func, capture, bist and shift at slow and fast
      - 0 ns
-     - setup not run at release ns, hold not run at release ns
+     - setup +0.514 ns, hold +0.033 ns between registers; +1.037 ns and +0.250 ns across the boundary
 
 The project's checks have variants on a bad input (``checks-bad``, ``flat-timing-bad``, ``check-model-top-bad``, ``check-handoff-sdc-bad``), and each was seen to fail.
 
@@ -123,18 +123,18 @@ The project's checks have variants on a bad input (``checks-bad``, ``flat-timing
      - `tde_top`
    * - setup slack, all modes, slow corner
      - +0.626 ns
-     - +0.345 ns
+     - +0.514 ns
    * - hold slack, all modes, slow and fast
      - +0.047 ns
-     - +0.021 ns
+     - +0.033 ns
    * - power of the sustained workload, typical corner
      - 12.18 mW (one copy)
-     - 81.8 mW (whole block)
+     - 76.66 mW (whole block, each copy at 12.18 mW)
    * - density rules
-     - all rules met but TopMetal2 (0% against 25%)
-     - not ended at release
+     - met, TopMetal2 28.0%
+     - met, TopMetal1 25.5%, TopMetal2 50.7%
 
-The partition's timing and power are the figures recorded from its sign-off run in R8, against which the release run compares its own.
+The release run of each level compares its figures with those recorded in runs/signoff.csv: the partition's from its run in R8 on the same layout but for the TopMetal2 fill, and the top's from the figures run of R11.
 
 Outline and pins
 ----------------
@@ -202,19 +202,19 @@ The power of each level comes from the testbench runs on the final netlists of b
      - heaviest partition copy (mW)
    * - ``+test=workload``, sustained patterned workload
      - functional
-     - 77.3
+     - 77.1
      - 12.2
    * - ``+test=hazards``
      - functional
-     - 81.8
+     - 81.6
      - 13.9
    * - ``+test=capture``
      - scan capture
-     - 75.3
+     - 74.9
      - 11.8
    * - ``+test=bist``
      - memory BIST
-     - 104.3
+     - 104.2
      - 18.8
 
 Memory BIST accesses every memory in every cycle and draws more than any functional run. The chip's supply must allow for it, although it is a test mode and the IR limit is not held in it.
@@ -241,15 +241,15 @@ The specification's 2% per rail holds at 1.25 times the power of the heaviest fu
      - 0.75%
    * - top alone (``check-ir-func``)
      - functional, hazards run
-     - 81.8
-     - 0.56
-     - 0.55
+     - 81.6
+     - 0.70
+     - 0.73
      - 1.25%
    * - flat (``check-ir-flat``)
      - functional, hazards run
-     - 81.8
-     - 0.69
-     - 0.66
+     - 81.6
+     - 0.88
+     - 0.87
      - 2%
    * - partition alone (``check-ir-shift``)
      - shift, 50% toggling
@@ -259,15 +259,15 @@ The specification's 2% per rail holds at 1.25 times the power of the heaviest fu
      - 0.75%
    * - top alone (``check-ir-shift``)
      - shift, 50% toggling
-     - 86.7
-     - 0.50
-     - 0.47
+     - 86.3
+     - 0.61
+     - 0.65
      - 1.25%
    * - flat (``check-ir-flat-shift``)
      - shift, 50% toggling
-     - not run for release 1.0
-     - not run for release 1.0
-     - not run for release 1.0
+     - 86.3
+     - 0.78
+     - 0.77
      - 2%
 
 The six IR reports of the hand-off are those of these runs. The levels' own checks add up to slightly less than the flat run, because each leaves out the current that the top's grid carries through the partitions' straps. The drop in memory BIST is given for information (``make check-ir-bist``, not part of the hand-off):
@@ -280,16 +280,16 @@ The six IR reports of the hand-off are those of these runs. The levels' own chec
      - VSS
      - functional limit, not held
    * - partition alone
-     - not run for release 1.0
-     - not run for release 1.0
+     - 0.15
+     - 0.10
      - 0.75%
    * - top alone
-     - not run for release 1.0
-     - not run for release 1.0
+     - 0.81
+     - 0.84
      - 1.25%
    * - flat
-     - not run for release 1.0
-     - not run for release 1.0
+     - 1.01
+     - 1.01
      - 2%
 
 Clocks
@@ -344,20 +344,20 @@ The project's clock check (``make check-clocks``) measures the latest arrival at
      - skew, fast
      - limits
    * - `clk` at the top, partition sinks included
-     - 3.420 ns
-     - 1.564 ns
-     - 0.227 ns
-     - 0.173 ns
+     - 3.444 ns
+     - 1.586 ns
+     - 0.283 ns
+     - 0.191 ns
      - 5.1 ns, 0.8 ns
    * - `pclk`
-     - 1.596 ns
-     - 0.687 ns
-     - 0.086 ns
-     - 0.056 ns
+     - 1.391 ns
+     - 0.633 ns
+     - 0.067 ns
+     - 0.038 ns
      - 5.1 ns, 0.8 ns
    * - `tclk`
-     - 0.700 ns
-     - 0.330 ns
+     - 0.693 ns
+     - 0.326 ns
      -
      -
      - 5.1 ns

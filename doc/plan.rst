@@ -227,7 +227,7 @@ Supply enters at three taps per rail on TopMetal2 on the north edge and three on
 
 The IR drop limit of 2% per rail holds at 1.25 times the power of the heaviest functional workload. Static drop scales with current, so the limit is shared out as 1.0% for the top and 0.6% for the partition at 1.0 times that workload's power, since the drops of the two levels add (1.6% x 1.25 = 2.0%). The same split holds in shift with scan data toggling at 50%.
 
-Each level's own check leaves out the current that the top's grid carries through the partitions' straps, so the drop is also computed flat (``make check-ir-flat``). Every partition's cells and supply wires are drawn into the top, each cell takes its share of 1.25 times its level's power in the heaviest functional run (see below), and the solver feeds both rails at the top's six taps alone. On the layouts of run R7 the worst drop is 0.74% on VDD and 0.77% on VSS, under the 2% limit. Of the drop at a partition's cells, at most 0.11% arises in the partition's own grid, within its 0.75% share at 1.25 times. The two levels' own checks at the same power add up to 0.06 to 0.08 points less than the flat run, which is therefore the figure held to the limit, and the split between the levels is approximate, because it takes each cell's drop in the partition's run alone as its own part. The flat run in shift (``make check-ir-flat-shift``) takes each cell's power at the activity of the levels' own shift checks, averaged over the 50 ns frame in which every group shifts once, so the five groups draw together although their pulses are staggered. At 1.25 times that power (107.4 mW) the layouts of run R7 drop 0.63% on VDD and 0.64% on VSS, 0.06 to 0.09 points more than the two levels' own shift checks add up to.
+Each level's own check leaves out the current that the top's grid carries through the partitions' straps, so the drop is also computed flat (``make check-ir-flat``). Every partition's cells and supply wires are drawn into the top, each cell takes its share of 1.25 times its level's power in the heaviest functional run (see below), and the solver feeds both rails at the top's six taps alone. On the layouts of run R11 (release 1.0) the worst drop is 0.88% on VDD and 0.87% on VSS, under the 2% limit. Of the drop at a partition's cells, at most 0.14% arises in the partition's own grid, within its 0.75% share at 1.25 times. The two levels' own checks at the same power add up to 0.06 to 0.08 points less than the flat run, which is therefore the figure held to the limit, and the split between the levels is approximate, because it takes each cell's drop in the partition's run alone as its own part. The flat run in shift (``make check-ir-flat-shift``) takes each cell's power at the activity of the levels' own shift checks, averaged over the 50 ns frame in which every group shifts once, so the five groups draw together although their pulses are staggered. At 1.25 times that power (107.8 mW) the layouts of run R11 drop 0.78% on VDD and 0.77% on VSS, about 0.03 to 0.10 points more than the two levels' own shift checks add up to.
 
 Power of the testbench runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

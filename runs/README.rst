@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command, with the commit it w
 
 The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a report, a review or a failing test.
 
-Release 1.0 is commit 2875240, built by run R9 from a clean checkout. It is not signed off: the partition's TopMetal2 density (0% against 25%) is open in signoff/pending, and the top is open with it. Every other check of the partition passes (SIGNOFF OPEN), and the top's checks that had ended when the record was written pass; its DRC, LVS and DRC with the extra rules were still running. Run R8 closed the flow's parasitics against sign-off's, the slew limits and the density fill (r08_closure.rst).
+Release 1.0 is commit 98621bc, built by run R11 from a clean checkout by one ``make signoff``. Both levels give SIGNOFF PASS, in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes (r10_release.rst). The earlier candidate R9 (commit 2875240) was not signed off, since the partition's TopMetal2 density was open, and run R10 failed the top's DRC on via cells that the GDS merge joined across the levels. Run R8 closed the flow's parasitics against sign-off's, the slew limits and the density fill (r08_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -152,4 +152,26 @@ Release 1.0 is commit 2875240, built by run R9 from a clean checkout. It is not 
      - 
      - partition open (TopMetal2 density); top not ended
      - 325,732 / 323,248
-     - `release 1.0 <r09_release.rst>`_
+     - `release candidate, open <r09_release.rst>`_
+   * - R10
+     - b748f20
+     - both
+     - sign-off
+     - +0.626 / +0.456
+     - 0
+     - +0.047 / +0.030
+     - 
+     - partition clean; top TopMetal1 width and spacing (via cells joined by the GDS merge)
+     - 325,732 / 324,246
+     - `release 1.0 <r10_release.rst>`_
+   * - R11
+     - 98621bc
+     - both
+     - release 1.0, sign-off, SIGNOFF PASS at both levels
+     - +0.626 / +0.514
+     - 0
+     - +0.047 / +0.033
+     - 
+     - clean at both levels, extra rules and density included
+     - 325,732 / 324,810
+     - `release 1.0 <r10_release.rst>`_

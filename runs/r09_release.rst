@@ -1,7 +1,7 @@
-R9: release 1.0
-===============
+R9: release candidate
+=====================
 
-Release 1.0 is commit 2875240. It was cloned into an empty folder, with its build area an empty folder too, and built by one ``make signoff RUN_NAME=R9``. The run rebuilt both levels from the RTL to GDS, the top's ECO included, ran the sign-off command on each level, the hand-off and the own checks. The design is not signed off: the partition's TopMetal2 density stands open, and the top with it.
+This run was first named release 1.0. Release 1.0 is now commit 98621bc from run R11 (r10_release.rst), and R9's top run was lost with its build area before its DRC, LVS and DRC with the extra rules ended, so its results below stay as they were when this record was written. Commit 2875240 was cloned into an empty folder, with its build area an empty folder too, and built by one ``make signoff RUN_NAME=R9``. The run rebuilt both levels from the RTL to GDS, the top's ECO included, ran the sign-off command on each level, the hand-off and the own checks. The design is not signed off: the partition's TopMetal2 density stands open, and the top with it.
 
 Stages
 ------
