@@ -216,6 +216,17 @@ Own checks
 
 The narrower TopMetal2 straps raise the top's own drop from 0.56% to 0.70% on VDD at 1.25 times the hazards run, and the flat drop from 0.69% to 0.88%, against the shares of 1.25% and 2%. The hand-off's manifest step inside ``make handoff-files`` fails once more before the IR reports exist, and the manifest written at the end of the run lists 23 files for the partition and 25 for the top.
 
+After the run, ``make -k checks-bad`` ran on R11's build area, outside the release run. Each check failed on its bad input as intended, and the target passed::
+
+   MISS insertion: clk reaches u_bank_test0.u_sram.u_macro/A_CLK 5.250 ns after its pin, limit 5.1 ns
+   MISS slots: shift_glcm2 pulses 7.158 ns after shift_glcm1, at least 8.0 ns wanted (u_glcm1/clk to u_glcm2/clk)
+   MISS hold: 4236 cells take 17.38% of the cell area, limit 10%
+   MISS channels: u_glcm2-u_glcm3 is 60.00 um wide, limit 40 um
+   MISS ir: VDD drops 7.5224% flat in func at 1.25 times the power, limit 2.000%
+   MISS ir: VDD drops 6.8634% flat in shift at 1.25 times the power, limit 2.000%
+   MISS parasitics: 19731 loaded nets lack them
+   MISS via: via5_6_6000_2000_1_6_840_840 differs: ...
+
 Open and not checked
 --------------------
 
