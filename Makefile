@@ -66,10 +66,38 @@ drc-extra-top:
 	grep -q "^extra_rules = true$$" build/signoff/tde_top_extra.toml
 	$(SIGNOFF) run build/signoff/tde_top_extra.toml --only drc --out build/signoff/tde_top_extra
 
-# placed standard cells of both routed levels and of the chip
-.PHONY: cell-counts
+# placed standard cells of both levels and of the chip by class, from the stage DEFs
+.PHONY: cell-counts cell-counts-bad
 cell-counts:
-	python3 scripts/count_cells.py --partition $(FLOW_BUILD)/tde_glcm/6_final.def --top $(FLOW_BUILD)/tde_top/eco/6_final.def
+	python3 scripts/count_cells.py --partition-dir $(FLOW_BUILD)/tde_glcm --top-dir $(FLOW_BUILD)/tde_top \
+		--output $(CHECKS_BUILD)/cell_counts.rst
+
+# The stage DEFs linked into a copy, where the partition's floorplan DEF declares one
+# component more than it lists and then the top's clock tree DEF is missing.
+CELL_COUNTS_BAD = $(CHECKS_BUILD)/cell_counts_bad
+cell_counts_source = $(abspath $(FLOW_BUILD))
+cell_counts_bad = ! python3 scripts/count_cells.py --partition-dir $(CELL_COUNTS_BAD)/tde_glcm \
+	--top-dir $(CELL_COUNTS_BAD)/tde_top > $(CELL_COUNTS_BAD)/$(1).log 2>&1
+
+cell-counts-bad:
+	rm -rf $(CELL_COUNTS_BAD)
+	mkdir -p $(CELL_COUNTS_BAD)/tde_glcm $(CELL_COUNTS_BAD)/tde_top/eco
+	ln -s $(cell_counts_source)/tde_glcm/*.def $(CELL_COUNTS_BAD)/tde_glcm/
+	ln -s $(cell_counts_source)/tde_top/*.def $(CELL_COUNTS_BAD)/tde_top/
+	ln -s $(cell_counts_source)/tde_top/eco/6_final.def $(CELL_COUNTS_BAD)/tde_top/eco/
+	rm $(CELL_COUNTS_BAD)/tde_glcm/2_1_floorplan.def
+	awk '/^COMPONENTS [0-9]+ ;$$/ { $$2 = $$2 + 1 } { print }' $(cell_counts_source)/tde_glcm/2_1_floorplan.def \
+		> $(CELL_COUNTS_BAD)/tde_glcm/2_1_floorplan.def
+	$(call cell_counts_bad,count)
+	cat $(CELL_COUNTS_BAD)/count.log
+	listed=$$(awk '/^COMPONENTS [0-9]+ ;$$/ { print $$2; exit }' $(cell_counts_source)/tde_glcm/2_1_floorplan.def); \
+	grep -q "^cell_counts: .*/2_1_floorplan.def: COMPONENTS declares $$((listed + 1)) components, $$listed read$$" \
+		$(CELL_COUNTS_BAD)/count.log
+	ln -sf $(cell_counts_source)/tde_glcm/2_1_floorplan.def $(CELL_COUNTS_BAD)/tde_glcm/2_1_floorplan.def
+	rm $(CELL_COUNTS_BAD)/tde_top/4_cts.def
+	$(call cell_counts_bad,missing)
+	cat $(CELL_COUNTS_BAD)/missing.log
+	grep -q "^cell_counts: missing stage DEF .*/tde_top/4_cts.def$$" $(CELL_COUNTS_BAD)/missing.log
 
 # the test command of the repository, run by CI on every landing
 ci: ci-function ci-flow ci-equivalence ci-early ci-floorplan
