@@ -16,7 +16,7 @@ all: handoff
 # hand-off views of both levels, once their layouts are built (flow/handoff.mk)
 include flow/handoff.mk
 handoff: gds-glcm abstract-glcm gds-top eco-top
-	-$(MAKE) handoff-files
+	$(MAKE) handoff-files
 
 # Every level from its sources to GDS, the sign-off command's release run on each, which
 # compares the figures with runs/signoff.csv, then the hand-off and the own checks on the

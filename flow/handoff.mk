@@ -43,16 +43,15 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(call handoff_spef,$(1),$(corner))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
 
-# The IR reports come from the IR checks, which run after sign-off, and the manifest is
-# written once they have run; a missing report stops it. A report goes to the partition
-# when its name holds tde_glcm, else to the top.
+# The IR reports come from the IR checks, which run after sign-off, so the manifest is a
+# step of its own, run once they have run; a missing report stops it. A report goes to the
+# partition when its name holds tde_glcm, else to the top.
 HANDOFF_IR_REPORTS ?=
 HANDOFF_IR_REPORTS_tde_glcm ?= $(foreach report,$(HANDOFF_IR_REPORTS),$(if $(findstring tde_glcm,$(notdir $(report))),$(report)))
 HANDOFF_IR_REPORTS_tde_top ?= $(filter-out $(HANDOFF_IR_REPORTS_tde_glcm),$(HANDOFF_IR_REPORTS))
 
 .PHONY: handoff-files handoff-manifest
 handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
-	$(MAKE) --no-print-directory handoff-manifest
 
 # layout, netlist and sign-off's parasitics of each level
 # Sign-off's extraction is run on its own where its files are missing or older than the
