@@ -51,7 +51,7 @@ signoff:
 	-$(MAKE) -k correlate power-runs
 	$(call stage_time,own checks)
 	-$(MAKE) -k checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
-		check-handoff-sdc check-model-top check-model-glcm cell-counts
+		check-handoff-sdc check-model-top check-model-glcm cell-counts buffer-removal-bad
 	$(call stage_time,simulations)
 	-$(MAKE) -k scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS)
 	-$(MAKE) handoff-manifest

@@ -47,19 +47,38 @@ export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_SYNC_WRAPPERS = *_sync *_rst_sync_*
 
+# spare cells for a fix in metal only (the plan gives their mix): flops on every chain, placed
+# before stitching, and gate clusters with a tie-low cell each, placed after global placement
+export SPARE_FLOPS_PER_CHAIN = 1
+export SPARE_CLUSTERS = 8
+export SPARE_TIE = sg13g2_tielo L_LO
+export SPARE_GATES = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_a21o_1 sg13g2_mux2_1
+
 # place
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 export PLACE_DENSITY = 0.60
+# planned trees after global placement for nets on TREE_MIN_LOADS register reset or scan
+# enable pins or more, and shared tie cells, at the cell library's fanout limit of 8 (its
+# default_max_fanout); the flow's own tie repair gave every tied memory pin a cell of its own
+export TREE_FANOUT = 8
+export TREE_MIN_LOADS = 64
+export TREE_PINS = RESET_B SCE
+export TREE_LEAF_CELL = sg13g2_buf_2
+export TREE_BRANCH_CELL = sg13g2_buf_4
+export SKIP_REPAIR_TIE_FANOUT = 1
 export GPL_TIMING_DRIVEN = 1
+# timing weights the nets only: the placer's own buffering and sizing is not kept, since the
+# repairs after it see the real loads (it had added 8 to 12% of cell area)
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/hold_port_buffers.tcl
 export PORT_BUFFER_CELL = sg13g2_buf_1
 export PORT_BUFFER_CELLS = sg13g2_buf_*
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.12
 export SKIP_REPORT_METRICS = 1
 
 # clock tree, routing and finish, kept apart so that their changes leave the placement as it is

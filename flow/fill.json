@@ -113,9 +113,11 @@
       "non-opc": {
         "datatype": 22,
         "width": [
+          10.0,
           5.0
         ],
         "height": [
+          10.0,
           10.0
         ],
         "space_to_fill": 3.0,

@@ -53,7 +53,7 @@ $(FLOW_BUILD)/$(1)/constraints.sdc: FORCE
 
 $(eval $(call stage,$(1),synth,,do-yosys do-1_synth,1_synth,$(2) $(FLOW_BUILD)/$(1)/constraints.sdc \
 	$$(wildcard $(PROJECT_DIR)/constraints/$(1).*) $$(SDC_$(1))))
-$(eval $(call stage,$(1),floorplan,synth,do-2_1_floorplan,2_1_floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl \
+$(eval $(call stage,$(1),floorplan,synth,do-2_1_floorplan,2_1_floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/scripts/floorplan_repair.tcl \
 	$(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/tracks.tcl))
 $(eval $(call stage,$(1),macros,floorplan,do-2_2_floorplan_macro,2_2_floorplan_macro,$(FLOW_DIR)/$(1)/macro_place.tcl))
 $(eval $(call stage,$(1),rows,macros,do-2_3_floorplan_tapcell,2_3_floorplan_tapcell,$(FLOW_DIR)/$(1)/rows.tcl))
@@ -62,7 +62,7 @@ $(eval $(call stage,$(1),stitch,grid,do-3_1_place_gp_skip_io,3_1_place_gp_skip_i
 	$$(wildcard $(FLOW_DIR)/$(1)/scan_*.tcl)))
 $(eval $(call stage,$(1),pins,stitch,do-3_2_place_iop,3_2_place_iop,$(FLOW_DIR)/$(1)/pins.tcl))
 $(eval $(call stage,$(1),global,pins,do-3_3_place_gp,3_3_place_gp,$(FLOW_DIR)/scripts/report_place.tcl \
-	$(FLOW_DIR)/scripts/check_flow.tcl $(FLOW_DIR)/scripts/port_buffers.tcl,global_place))
+	$(FLOW_DIR)/scripts/check_flow.tcl $(FLOW_DIR)/scripts/port_buffers.tcl $(FLOW_DIR)/scripts/spare_gates.tcl $(FLOW_DIR)/scripts/fanout_trees.tcl,global_place))
 $(eval $(call stage,$(1),resize,global,do-3_4_place_resized,3_4_place_resized,))
 $(eval $(call stage,$(1),detail,resize,do-3_5_place_dp do-3_place do-3_place.sdc,3_place,$(FLOW_DIR)/scripts/report_place.tcl,detail_place))
 $(eval $(call stage,$(1),repair,detail,do-3_6_place_repair_timing,3_6_place_repair_timing,$(FLOW_DIR)/scripts/report_place.tcl \
@@ -70,7 +70,7 @@ $(eval $(call stage,$(1),repair,detail,do-3_6_place_repair_timing,3_6_place_repa
 
 # The flow's tree step reads 3_place.odb, which the tree stage first replaces by the
 # repaired placement. The final stage writes its own DEF and netlist, then the GDS.
-$(eval $(call stage,$(1),cts,repair,do-4_1_cts do-4_cts,4_cts,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/post_cts.tcl \
+$(eval $(call stage,$(1),cts,repair,do-4_1_cts do-4_cts,4_cts,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/post_cts.tcl $(FLOW_DIR)/scripts/recover.tcl \
 	$(FLOW_DIR)/scripts/report_clock.tcl $$(wildcard $(FLOW_DIR)/$(1)/clock_*.tcl),cts))
 $(eval $(call stage,$(1),groute,cts,do-5_1_grt,5_1_grt,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/route_layers.tcl \
 	$$(wildcard $(FLOW_DIR)/$(1)/antenna*.tcl),global_route))
@@ -211,6 +211,16 @@ check-floorplan-bad: $(FLOW_BUILD)/tde_glcm/stamps/global.done
 	! $(call check,tde_glcm,CHECK_EDIT=$(PROJECT_DIR)/tests/cases/floorplan_turned_bank.tcl,_bad)
 	grep -q "^MISS orientation: .* is R90" $(FLOW_BUILD)/tde_glcm/logs/check_floorplan_bad.log
 	grep -q "^MISS pins: scan_out\[3\] on the top edge" $(FLOW_BUILD)/tde_glcm/logs/check_floorplan_bad.log
+
+# the buffer removal step on the partition's tree database, with an empty list and an
+# unmatched name, which must both stop it
+.PHONY: buffer-removal-bad
+buffer-removal-bad: $(FLOW_BUILD)/tde_glcm/stamps/cts.done
+	$(call orfs,tde_glcm) run RUN_SCRIPT=$(PROJECT_DIR)/tests/flow/buffer_removal_bad.tcl \
+		RUN_LOG_NAME_STEM=buffer_removal_bad FLOW_DIR=$(FLOW_DIR) > /dev/null
+	grep -q "^stopped on the empty list: buffer removal: no buffer named" $(FLOW_BUILD)/tde_glcm/logs/buffer_removal_bad.log
+	grep -q "^stopped on the unmatched list: buffer removal: no_such_buffer is no buffer" $(FLOW_BUILD)/tde_glcm/logs/buffer_removal_bad.log
+	grep "^buffers before" $(FLOW_BUILD)/tde_glcm/logs/buffer_removal_bad.log
 
 .PHONY: place-glcm abstract-glcm place-top picture-glcm picture-top FORCE
 place-glcm: repair-tde_glcm

@@ -10,9 +10,17 @@ export CLOCK_MAX_SKEW = 0.1
 export CTS_ARGS = -sink_clustering_size $(CLOCK_FANOUT) -max_skew $(CLOCK_MAX_SKEW) -apply_ndr none
 # The flow's repair margins are also read by the placement's steps, so these are handed
 # to them inside the hooks of the later stages alone.
-export REPAIR_SETUP_MARGIN = 0.05
+export REPAIR_SETUP_MARGIN = 0.2
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
+# Recovery of area and power after the tree, followed by design-rule, setup and hold
+# repair. After global route the stage's own repairs stay the last change: a recovery there
+# gained 52 to 56 buffers, and the cells that its repairs moved lost 0.3 to 0.5 ns when
+# their nets were routed again.
+export RECOVER_SETUP_MARGIN = 0.3
+export RECOVER_CHAIN_SLACK = 1.0 2.0 3.0
+export RECOVER_POWER_PERCENT = 100
+export RECOVER_BUFFER_CELLS = sg13g2_buf_*
 
 # route
 export PRE_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/scripts/route_layers.tcl

@@ -75,7 +75,7 @@ checks_timing = CHECK_LIBS="$(call checks_libs,$(1),$(3))" CHECK_SPEF="$(checks_
 checks: check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func check-ir-flat check-ir-flat-shift flat-timing \
 	check-via-names
 checks-bad: check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad check-ir-flat-bad check-ir-flat-shift-bad \
-	flat-timing-bad check-via-names-bad
+	flat-timing-bad check-via-names-bad cell-counts-bad buffer-removal-bad
 
 # Clock insertion and skew in functional mode, and the shift slots in shift mode. The
 # partition runs first at each corner and leaves its sinks' spread after its clock pin,

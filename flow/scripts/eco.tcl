@@ -22,7 +22,12 @@ foreach name $unannotated {
   if {$pin eq ""} {
     continue
   }
-  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  # the spare gates' outputs are on no net
+  set pin_net [get_nets -quiet -of_objects $pin]
+  if {$pin_net in {"" NULL}} {
+    continue
+  }
+  set net [$block findNet [get_full_name $pin_net]]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     lappend stale [$net getName]
   }

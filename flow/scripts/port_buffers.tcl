@@ -35,3 +35,6 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "port buffers added: $count"
+
+source [file join [file dirname [info script]] fanout_trees.tcl]
+source [file join [file dirname [info script]] spare_gates.tcl]

@@ -42,6 +42,8 @@ set cell_area 0
 set macro_area 0
 set cells 0
 set flops 0
+set spares 0
+set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight]}]
@@ -52,6 +54,10 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match sg13g2_*df* [$master getName]]} {
       incr flops
+    }
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
     }
   }
 }
@@ -74,6 +80,8 @@ puts $report [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2" \
   [$block dbuAreaToMicrons $cell_area] [$block dbuAreaToMicrons $macro_area] [$block dbuAreaToMicrons $core_area]]
 puts $report [format "utilization %.1f %%, cells over rows %.1f %%" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $row_area}]]
+puts $report [format "spare cells %d, %.0f um2, %.2f %% of the core" \
+  $spares [$block dbuAreaToMicrons $spare_area] [expr {100.0 * $spare_area / $core_area}]]
 foreach scene {slow fast} {
   set wns 1e9
   foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {

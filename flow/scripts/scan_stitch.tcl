@@ -138,6 +138,57 @@ foreach unit $units {
 }
 lappend chains $chain
 
+# Spare flops for a later fix in metal only, SPARE_FLOPS_PER_CHAIN in the middle of each
+# strip, so that the chains stay even. They take the clock and reset of most of the level's
+# flops and a tie-low cell on their data input, and are not held, because the clock tree
+# step stops on a held register.
+set spares_per_chain [expr {[info exists ::env(SPARE_FLOPS_PER_CHAIN)] ? $::env(SPARE_FLOPS_PER_CHAIN) : 0}]
+if {$spares_per_chain > 0} {
+  foreach pin {CLK RESET_B} {
+    set uses [dict create]
+    foreach inst $flops {
+      dict incr uses [[$inst findITerm $pin] getNet]
+    }
+    set net_of($pin) [lindex [lsort -stride 2 -index 1 -integer -decreasing $uses] 0]
+  }
+  puts "spare flops on clock [$net_of(CLK) getName] and reset [$net_of(RESET_B) getName]"
+  lassign $::env(SPARE_TIE) tie_cell tie_port
+  set db [ord::get_db]
+  set spare_master [$db findMaster $::env(SCAN_CELL)]
+  set tie_master [$db findMaster $tie_cell]
+  for {set c 0} {$c < $chain_count} {incr c} {
+    set strip [lindex $chains $c]
+    set sum_x 0
+    set sum_y 0
+    foreach unit $strip {
+      set sum_x [expr {$sum_x + [lindex $unit 0]}]
+      set sum_y [expr {$sum_y + [lindex $unit 1]}]
+    }
+    set x [expr {round($sum_x / double([llength $strip]))}]
+    set y [expr {round($sum_y / double([llength $strip]))}]
+    for {set k 0} {$k < $spares_per_chain} {incr k} {
+      set name spare_flop_${c}_$k
+      set flop [odb::dbInst_create $block $spare_master $name]
+      set tie [odb::dbInst_create $block $tie_master spare_tie_flop_${c}_$k]
+      set tie_net [odb::dbNet_create $block spare_tie_flop_${c}_${k}_net]
+      [$tie findITerm $tie_port] connect $tie_net
+      [$flop findITerm D] connect $tie_net
+      [$flop findITerm CLK] connect $net_of(CLK)
+      [$flop findITerm RESET_B] connect $net_of(RESET_B)
+      foreach inst [list $flop $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      $tie setDoNotTouch 1
+      $tie_net setDoNotTouch 1
+      lappend strip [list $x $y [list $flop]]
+      incr total
+    }
+    lset chains $c $strip
+  }
+  global_connect
+}
+
 set se_net [port_net $block $::env(SCAN_ENABLE)]
 set lengths {}
 for {set c 0} {$c < $chain_count} {incr c} {

@@ -7,8 +7,9 @@ LEVEL_DIR = $(FLOW_DIR)/tde_glcm
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PARTITION_UTILIZATION = 52
 export PARTITION_ASPECT = 1.5
-# global placement adds port buffers and fanout repair, about 7% of the cell area
-export PLACE_GROWTH = 1.07
+# global placement adds port buffers, the reset and scan enable trees and shared tie cells,
+# about 1.7% of the cell area
+export PLACE_GROWTH = 1.017
 export CORE_MARGIN = 5
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export BANK_MASTER = RM_IHPSG13_2P_512x16_c2_bm_bist
@@ -20,6 +21,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PIN_SIDES = * bottom
 export MACRO_ORIENT = *u_bank_test* R0 *u_bank_ref* MX
 export MACRO_ROWS = *u_bank_test* *u_bank_ref*
+
+# clock tree: a buffer at the root keeps the clock pin's load small, where the top's offset
+# buffer drives it within the 0.5 ns clock slew (an inverter pair at the root loaded it
+# with 0.16 pF)
+export CTS_ARGS += -root_buf sg13g2_buf_16
 
 # route
 export ANTENNA_TCL = $(LEVEL_DIR)/antenna.tcl

@@ -2,7 +2,8 @@
 # behind their outputs, so no antenna check at this level sees those nets whole. A diode
 # goes beside the driver of each partition input and beside each gate that a partition
 # output drives, before the nets are routed. Clock nets are left to the partition's own
-# pin diodes, so that the balanced tree keeps its loads.
+# pin diodes, so that the balanced tree keeps its loads, and the held nets of shared tie
+# cells keep theirs, at the fanout limit.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set count 0
@@ -22,7 +23,7 @@ foreach partition [$block getInsts] {
   }
   foreach pin [$partition getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
       continue
     }
     if {[sta::is_clock [get_pins [get_full_name [get_cells [$partition getName]]]/[[$pin getMTerm] getName]]]} {

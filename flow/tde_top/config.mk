@@ -25,6 +25,15 @@ export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# The band's logic spreads further than the partition's: at the common density its register
+# block routed in detours, and sign-off read slew misses on the APB paths.
+export PLACE_DENSITY = 0.45
+
+# The partitions' resets and the APB inputs cross the band, so the repairs after the tree
+# and the global route keep more in hand here, where sign-off's extraction reads these long
+# wires slower than the flow's.
+export REPAIR_SETUP_MARGIN = 0.3
+
 # scan: the clock controller's slot counter and gate enables stay out of the chains, and the
 # constraints are read again after stitching
 export SCAN_EXCLUDE = u_clkctl.*
@@ -48,11 +57,6 @@ export CLOCK_TRUNK_STEP = 400
 export CLOCK_TRUNK_CELL = sg13g2_buf_8
 export CLOCK_OFFSET_TCL = $(LEVEL_DIR)/clock_offset.tcl
 export PARTITION_CLOCK_OFFSET_CELL = sg13g2_buf_2
-
-# The partitions' resets cross the band from one register, so the repairs after the tree and
-# the global route keep more in hand here, where sign-off's extraction reads these long wires
-# slower than the flow's.
-export REPAIR_SETUP_MARGIN = 0.25
 
 # route
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1

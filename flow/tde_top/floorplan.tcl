@@ -23,3 +23,5 @@ set core_north [expr {$core_south + ceil(($height - $edge - $core_south) / $row_
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $core_west $core_south $core_east $core_north]
 puts [format "die %.0f x %.0f um for partitions of %.0f x %.0f um" $width $height $partition_width $partition_height]
+
+source [file join [file dirname [info script]] .. scripts floorplan_repair.tcl]
