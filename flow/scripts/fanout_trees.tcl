@@ -114,12 +114,17 @@ foreach entry $tie_nets {
   set tie [$driver getInst]
   set master [$tie getMaster]
   set tie_pin [[$driver getMTerm] getName]
-  foreach bterm [$net getBTerms] {
+  set bterms [$net getBTerms]
+  if {[llength $bterms] > 0} {
+    # the net keeps the inner loads under a name of its own, and each port gets a net of its name
+    $net rename "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_loads"
+  }
+  foreach bterm $bterms {
     set name "tie_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
     set new [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block ${name}_net]
-    [$new findITerm $tie_pin] connect $new_net
     $bterm disconnect
+    set new_net [odb::dbNet_create $block [$bterm getName]]
+    [$new findITerm $tie_pin] connect $new_net
     $bterm connect $new_net
     set box [$bterm getBBox]
     place_new $new [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
