@@ -25,9 +25,10 @@ export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# The band's logic spreads further than the partition's: at the common density its register
-# block routed in detours, and sign-off read slew misses on the APB paths.
-export PLACE_DENSITY = 0.45
+# The APB outputs' buffers stand by the register block in the band, 1.6 mm from their pins
+# on the north edge, and sign-off read 1.014 ns at prdata[21] behind a held sg13g2_buf_4.
+export LONG_PORT_WIRE = 1000
+export LONG_PORT_BUFFER_CELL = sg13g2_buf_16
 
 # The partitions' resets and the APB inputs cross the band, so the repairs after the tree
 # and the global route keep more in hand here, where sign-off's extraction reads these long
