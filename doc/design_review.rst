@@ -77,3 +77,43 @@ The plan was reviewed before design work started, from the requirements and the 
      - TopMetal2 straps crossing the partitions' north-south TopMetal1 straps run east and west, so current from the north and south taps flows through the partitions' metal, which neither level's IR budget holds.
      - TopMetal2 runs north and south directly above the partitions' same-net TopMetal1 straps; the taps are joined on TopMetal1 in the margins and the band.
      - top power grid script; ``make check-ir-flat``, the flat IR run through the partitions' grids (0.75% worst, run R7)
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (recovery of area and power, spare cells for metal-only changes) was reviewed before the work started, by reading it against the requirements and release 1.0. No requirement was eased. The findings AR-1 to AR-5 and their fixes are below, each with the test or run of the release that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - AR-1
+     - high
+     - Spare flops placed after global placement with tied inputs lie on no chain, so the scan chain check and the shift simulation fail, a tied clock fails the group clock test, and a flop held against repair stops the clock tree step. The 40 chains are within 4.0% of each other against 5%, so a few extra flops on one chain break the balance.
+     - Spare flops are scan flops of their level's shift group, placed before the chains are stitched, on the group's clock and the level's reset, one on every chain. Only their data inputs are tied, they are not held, and the cell count after every stage shows that none is lost. Spare gates are placed after global placement and held through every repair.
+     - ``make scan-shift`` on the final netlists with the staggered clocks; chain lengths of ``make check-floorplan-glcm`` and ``make check-floorplan-top``; the spares column of ``make cell-counts``
+   * - AR-2
+     - high
+     - A recovery of power or area after the last repairs of global route keeps no setup margin and leaves slew misses. The band-crossing resets of the top then fall below +0.25 ns at sign-off, and the fast-corner hold, +0.006 ns before the ECO of release 1.0, goes negative.
+     - Every recovery keeps the worst setup slack at 0.3 ns, or where it stood if that was less, and is followed in the same stage by design-rule repair and by setup and hold repair at both corners. No recovery runs after a stage's last repairs.
+     - sign-off slack at both corners and the electrical check; ``make correlate``; the ECO class of ``make cell-counts``
+   * - AR-3
+     - high
+     - A list of buffer names from an earlier run matches nothing in a rebuilt database, and a removal with an empty or unmatched list takes out every buffer, the clock tree's included, which breaks insertion, skew and the 8 ns slots.
+     - The names come from a query of the database at that step, and the removal stops when the list is empty or a name is no buffer of the design.
+     - ``make buffer-removal-bad`` (stops on an empty and on an unmatched list, every buffer kept); ``make check-clocks``
+   * - AR-4
+     - medium
+     - A partition outline kept at 920 x 1,416 um while global placement stops keeping its buffers starts at about 50.3% against the required 52%, and the floorplan check's tolerance of 3 points passes it.
+     - The outline follows the netlist, so that the partition starts at 52% after global placement at about 1.5:1 with its width on the 40 um strap pitch, and the top is rebuilt around it.
+     - ``make check-floorplan-glcm`` with the utilization after global placement in the run record; sign-off of the top on the new partition views
+   * - AR-5
+     - medium
+     - Spare cells counted apart from the function read as cells that serve no function, or as logic added to reach a size.
+     - Spares are no part of the RTL or of the synthesized netlist. The layout adds them as the provision for a later fix in metal only, sized from such a fix and never from an area or utilization figure, named spare_*, and shown on a line of their own in the cell counts, the utilization and the planned size.
+     - ``make cell-counts``; sign-off's equivalence check of the final netlists against the RTL

@@ -1,7 +1,7 @@
 Garrya-TDE integration notes
 ============================
 
-Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,896 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.0 is built and signed off by run R11 from commit 98621bc. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
+Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,866 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.0 is built and signed off by run R11 from commit 98621bc. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
 
 .. list-table::
    :header-rows: 1
@@ -11,11 +11,11 @@ Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, 
      - layers
      - contents
    * - `tde_glcm`
-     - 920 x 1,416 um
+     - 920 x 1,386 um
      - signals on Metal2 to Metal5, supply grid on Metal1, Metal5 and TopMetal1
      - co-occurrence matrices and moments of one offset, four 512 x 16 two-port banks
    * - `tde_top`
-     - 3,880 x 1,896 um
+     - 3,880 x 1,866 um
      - signals on Metal2 to TopMetal1, TopMetal2 for power only
      - front end, control units, 512 x 64 staging memory, two 256 x 32 line buffers, and `u_glcm0` to `u_glcm3` at R0 with the lower left corner of copy p at (40 + 960p, 460) um
 
@@ -484,12 +484,12 @@ For shift the tester holds `test_mode` and `scan_en` high and runs `clk` at 120 
      - the top's own registers and memories
      - `shift_top`
      - 0 to 7
-     - 313 to 326
+     - 327
    * - 1
      - `u_glcm0`
      - `shift_glcm0`
      - 8 to 15
-     - 313 to 326
+     - 314
    * - 2
      - `u_glcm1`
      - `shift_glcm1`
@@ -511,11 +511,18 @@ For shift the tester holds `test_mode` and `scan_en` high and runs `clk` at 120 
      -
      -
 
-Chain k of partition p is on bit 8 + 8p + k. The chains hold 313 to 326 flip-flops, 12,624 in all, and are balanced within 4.0% over all 40, against the specification's 5%. A load takes as many frames as the longest chain has flops.
+Chain k of partition p is on bit 8 + 8p + k. The chains hold 314 flip-flops in the partitions and 327 in the top's own group, 12,664 in all with the 40 spare flip-flops, one on every chain, and are balanced within 4.0% over all 40, against the specification's 5%. A load takes as many frames as the longest chain has flops.
 
 Each group shifts at 20 MHz, and adjacent groups pulse 8.333 ns apart, which spreads the tester's supply current over the frame. The plan keeps each group's spread under 0.3 ns, so that at every sink the edges of adjacent groups are at least 8 ns apart, as the specification asks (8.106 ns at worst). Each `scan_in` bit may change once a frame, up to 10 ns after its group's pulse, and is shifted in at the group's next pulse. Each `scan_out` bit changes after its group's pulse and is valid for the tester's strobe from 10 ns before the group's next pulse until that pulse. These times count from the mean clock arrival that the shift constraints take as their reference, and the hand-off constraints name it for each corner.
 
 For capture, `scan_en` falls while `test_mode` stays high. The group gates take `scan_en` from the pin, so all five open on the same edge at which the scan enable pins switch, and every group captures on the next edge of `clk`. `scan_en` is timed at 120 MHz to every scan enable pin and group gate. It must change between 0 and 4.2 ns after an edge of `clk`, counted from the mean arrival of `clk` at the registers, both when it falls and when it rises again. The scan shift simulation lowers `scan_en` for one cycle in slot 5, the empty slot, so that every group takes exactly one capture edge, and ``make scan-shift`` runs that protocol on the final netlists of both levels through every chain.
+
+Spare cells
+-----------
+
+Each level holds 80 spare cells for a later fix of the function in metal only: eight clusters of seven gates (a two-input NAND, a two-input NOR, two inverters, a buffer, an AND-OR `sg13g2_a21o_1` and a two-input multiplexer) with a tie-low cell each, and one spare scan flip-flop `sg13g2_sdfrbpq_1` on each of the level's eight chains with a tie-low cell on its data input. The chip holds 400, the partition's in each of the four copies. The plan gives how their number and mix follow from the size of such a fix.
+
+The gate clusters are spread over the rows, clear of the macros, with their inputs on their cluster's tie cell and their outputs open. A fix reconnects the inputs it uses from the tie net to its signals and takes the outputs it needs. The spare flip-flops are on their shift group's clock and their level's reset, stand on the scan chains at the middle of their chain's strip, and shift with the chains, so that each chain is one flip-flop longer than its functional registers. A fix that uses one reconnects its data input and its output, and leaves its scan connections as they are. All spare cells are named spare_*, and they appear in the netlists, DEF and GDS of the hand-off like any other cell. The gates' outputs drive nothing and each flip-flop's output drives only the next scan input, so the spares change no function, and their power is the gates' leakage and the flip-flops' clock load.
 
 Memory BIST
 -----------
@@ -576,7 +583,7 @@ A memory's signature compacts every word that it reads, and a partition's signat
 Density and fill
 ----------------
 
-Both levels are handed off with their fill, and sign-off runs the kit's density rules on each level's GDS as delivered. Decap and fill cells take every free site before detailed routing, metal fill follows the routing (1 um wide shapes on Metal1 to Metal5 and 10 x 5 um shapes on the top metals), and each partition then receives its own TopMetal2 fill in the lanes between the top's straps.
+Both levels are handed off with their fill, and sign-off runs the kit's density rules on each level's GDS as delivered. Decap and fill cells take every free site before detailed routing, metal fill follows the routing (1 um wide shapes on Metal1 to Metal5, 10 x 10 um and 5 x 10 um shapes on TopMetal1 and 10 x 5 um shapes on TopMetal2), and each partition then receives its own TopMetal2 fill in the lanes between the top's straps.
 
 The partitions route nothing on TopMetal2, which carries the top's straps over them. Counted from each partition's west edge, the VDD straps are centred at 10 um and the VSS straps at 30 um, repeating every 40 um. The 13.8 um lanes between them hold the partition's own fill, pieces 7.6 um wide and 9.8 um long centred at 20 um, 40 um and so on, 3.1 um clear of the straps and of each other, which cover 28.0% of the partition. The fill is part of the partition's database and GDS. The partition's abstract shows nothing on TopMetal2, because the abstract writer would turn the fill into one obstruction over the whole partition and so keep the top's grid from reaching it, and the top's abstract covers TopMetal2 with the same single obstruction as every other layer.
 

@@ -214,11 +214,112 @@ The four partitions stand in a row along the north part of the die, each a portr
 
 At 52% the partition leaves about 306,000 um2 for its cells, about 21 um2 a cell. Utilization is standard-cell and macro area over core area, measured after global placement and before timing repair.
 
-The floorplan script sizes the partition from its netlist: the cell area after the scan swap, with 7% for the buffers that global placement adds, and the banks, at 52% and 1:1.5, with the width rounded to the 40 um strap pitch so that every copy lines up with the top's straps. At the netlist of 16,262 cells the partition is 920 x 1,416 um (1:1.54), it measures 52.2% after global placement, and the die is 3,880 x 1,896 um.
+The floorplan script sizes the partition from its netlist at 52% and 1:1.5, with the width rounded to the 40 um strap pitch so that every copy lines up with the top's straps. It counts the cell area after the scan swap, 1.7% more for the port buffers, the reset and scan enable trees and the shared tie cells that global placement adds, the spare cells on a line of their own (1,132 um2), and the banks. At the netlist of 16,262 cells the partition is 920 x 1,386 um (1:1.51), it measures 52.1% after global placement, and the die is 3,880 x 1,866 um. Release 1.0 allowed 7% for the buffering that timing-driven global placement kept, and its partition was 920 x 1,416 um.
 
 Test pixels enter at the west end of the band, the reference enters on the south edge beside the staging memory, and the descriptor leaves at the east end. The band's memories face their pins north into the logic. The APB pins sit on the north edge over the middle channel, which carries the APB wires down to the register block in the middle of the band. The test and reset pins sit on the south edge.
 
 Inside a partition the four banks keep their own orientation (R0 or MX), because their Metal4 supply stripes run north and south and only horizontal Metal5 straps cross them. They stand in two rows of two: the test matrix's banks along the north edge with pins facing south, and the reference matrix's banks below them with pins facing north, so that one logic band between the rows holds the pending tables, the bank pipelines and the BIST collars. The sweep lanes, result registers and port logic sit in the south part next to the ports, reached past the sides of the lower row. All partition ports lie on its south edge, facing the band.
+
+Planned size
+~~~~~~~~~~~~
+
+The table above holds the specification's estimate of about 14,500 cells in each partition and 15,000 in the band, 73,000 in the chip. The corrected planned size is that of release 1.1, whose layouts the sizes of the floorplan follow.
+
+.. list-table:: Planned size of release 1.1
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed standard cells, spares apart
+     - spare cells
+     - standard-cell area, spares apart
+     - outline
+   * - `tde_glcm`
+     - 16,262
+     - 19,169
+     - 80 (1,132 um2)
+     - 320,256 um2
+     - 920 x 1,386 um
+   * - `tde_top`, its own cells
+     - 14,169
+     - 18,201
+     - 80 (1,132 um2)
+     - 316,386 um2
+     - 3,880 x 1,866 um
+   * - chip, the top and four partitions
+     - 79,217
+     - 94,877
+     - 400 (5,660 um2)
+     - 1,597,410 um2
+     -
+
+The chip places 30% more cells than the estimate. Synthesis gives 8.5% more, most of it registers that the synthesis keeps so that sign-off's register comparison with the RTL holds. The rest is added by the layout, and ``make cell-counts`` gives it by class and stage. The largest share comes from the library's fanout limit of 8. The reset and scan enable of each level's 2,500 registers take at least 359 buffers each in trees of that fanout (565 and 579 tree buffers stand in the partition and the top), and design-rule repair adds 1,306 and 1,634 buffers for fanout and for the slew of long wires at the 1.0 ns limit. Setup repair adds 841 and 1,627 cells, the memory inputs' hold 275 and 517 delay cells, and the clock trees 409 and 444 buffers. The estimate counted the function's gates alone.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare cells for a later fix of the function in metal only. They are no part of the RTL or of the synthesized netlist. The layout adds them, and their number and mix follow from the size of such a fix, not from an area or utilization figure. A fix of a control path, such as a missed condition, a wrong enable or a swapped select, takes a gate or two of decode, an inversion, a multiplexer on the bit concerned and a buffer to drive a load that moves, and sometimes a register. One cluster of seven gates holds such a fix where it is needed. Each level has eight clusters, which give up to 56 gates for a fix that spans several places, and one spare scan flip-flop on each of its eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+     - in a cluster
+     - a level
+     - chip
+   * - `sg13g2_nand2_1`
+     - two-input NAND
+     - 1
+     - 8
+     - 40
+   * - `sg13g2_nor2_1`
+     - two-input NOR
+     - 1
+     - 8
+     - 40
+   * - `sg13g2_inv_1`
+     - inverter
+     - 2
+     - 16
+     - 80
+   * - `sg13g2_buf_1`
+     - buffer
+     - 1
+     - 8
+     - 40
+   * - `sg13g2_a21o_1`
+     - AND-OR
+     - 1
+     - 8
+     - 40
+   * - `sg13g2_mux2_1`
+     - two-input multiplexer
+     - 1
+     - 8
+     - 40
+   * - `sg13g2_tielo`
+     - tie-low for the cluster's inputs
+     - 1
+     - 8
+     - 40
+   * - `sg13g2_sdfrbpq_1`
+     - scan flip-flop, one on every chain
+     -
+     - 8
+     - 40
+   * - `sg13g2_tielo`
+     - tie-low for a flip-flop's data input
+     -
+     - 8
+     - 40
+   * - all spare cells
+     -
+     -
+     - 80 (1,132 um2)
+     - 400 (5,660 um2)
+
+The gates are placed after global placement on rows clear of the macros' halos, the first cluster nearest the core's centre and each next one farthest from those already placed, so that the clusters spread over the level. Their inputs are tied low and their outputs are open, and they are held through every repair. The spare flip-flops are scan flip-flops of their level's shift group, on the group's clock (`clk` in the partition, the top group's gated clock at the top) and the level's reset, with only the data input tied low. Each is placed at the middle of its chain's strip before the chains are stitched, so every chain takes one and the chains stay balanced. They are not held, because the clock tree step stops on a held register, and the cell count after each stage (``make cell-counts``) shows that none is lost. The names begin with spare\_: `spare_C_I` is gate I of cluster C, `spare_flop_K_0` the flip-flop on chain K, and `spare_tie_*` their tie cells. The spares take 0.09% of the partition's core and are counted on a line of their own in the cell counts, in the utilization reports and in the planned size.
 
 Power
 -----
