@@ -66,6 +66,22 @@ drc-extra-top:
 	grep -q "^extra_rules = true$$" build/signoff/tde_top_extra.toml
 	$(SIGNOFF) run build/signoff/tde_top_extra.toml --only drc --out build/signoff/tde_top_extra
 
+# Sign-off's power of each instance summed by cell class, from the partition's full run and the
+# top's figures run of make signoff; and the top's setup-repair cells by the block that the worst
+# path through each one ends in, on the flow's parasitics of its final layout
+.PHONY: power-by-class setup-repair-paths
+power-by-class:
+	python3 scripts/power_by_class.py --partition-dir $(FLOW_BUILD)/tde_glcm --top-dir $(FLOW_BUILD)/tde_top \
+		--partition-power build/signoff/tde_glcm_full/power/instances.tsv \
+		--top-power build/signoff/tde_top_figures/power/instances.tsv | tee $(CHECKS_BUILD)/power_by_class.txt
+
+setup-repair-paths:
+	mkdir -p $(CHECKS_BUILD)
+	$(call orfs,tde_top) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/setup_repair_paths.tcl \
+		RUN_LOG_NAME_STEM=setup_repair_paths REPORT_DB=eco/6_final.odb REPORT_SDC=eco/6_final.sdc \
+		REPORT_SPEF=$(FLOW_BUILD)/tde_top/eco/6_final.spef REPORT_OUT=$(CHECKS_BUILD)/setup_repair_paths.txt
+	python3 scripts/setup_repair_paths.py $(CHECKS_BUILD)/setup_repair_paths.txt | tee $(CHECKS_BUILD)/setup_repair_paths.rpt
+
 # placed standard cells of both levels and of the chip by class, from the stage DEFs
 .PHONY: cell-counts cell-counts-bad
 cell-counts:
