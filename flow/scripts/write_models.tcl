@@ -19,12 +19,17 @@ set unannotated [lrange [split [sta::redirect_string_end] \n] 1 end]
 set stale {}
 foreach name $unannotated {
   set name [string trim $name]
-  set net NULL
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$name eq "" || [regexp {^Found [0-9]+ partially unannotated drivers\.$} $name]} {
+    continue
+  }
+  # An instance pin or a port; a pin on no net, such as a spare gate's free output, has no
+  # wire to annotate. Any other line is not understood, and stops the model.
+  if {[set iterm [$block findITerm $name]] ne "NULL"} {
+    set net [$iterm getNet]
   } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
     set net [$port getNet]
+  } else {
+    utl::error FLW 922 "unparsed line in the unannotated list: $name"
   }
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     lappend stale [$net getName]
