@@ -478,9 +478,9 @@ The kit's density rules ask each block for 35 to 55% Activ, at least 15% GatPoly
      - Activ, GatPoly
    * - metal fill of 1 um wide shapes, 4, 2 or 1 um long, 0.5 um from each other and from other metal
      - after detailed routing
-     - Metal1 to Metal5, and TopMetal1 and TopMetal2 in 10 x 5 um shapes
+     - Metal1 to Metal5; TopMetal1 in 10 x 10, 5 x 10 and 5 x 5 um shapes 3.1 um from drawn TopMetal1; TopMetal2 in 10 x 5 um shapes
 
-The partition routes nothing on TopMetal2, which carries the top's supply straps over it, so the metal fill of the table leaves that layer out at the partition. The top's straps are 6.2 um wide, VDD centred 10 um inside each partition's west edge and VSS 20 um further, in every 40 um pitch. The 13.8 um lanes between them take the partition's own TopMetal2 fill: pieces 7.6 um wide and 9.8 um long, 3.1 um from the straps and from each other, which keeps the kit's 3 um from a filler to drawn TopMetal2 and to the next filler and its largest filler size of 10 um. The pieces cover 28.0% of the partition against the 25% minimum. The straps are not 6 um wide, the width of the partition's TopMetal1 straps, because the two levels' via stacks would then share names with different enclosures, and the GDS merge would join each such pair into one cell that is too wide for the top's stacks (5,220 TopMetal1 width errors in run R10). ``make check-via-names`` compares the via definitions that the two levels share by name. With the 10 um straps of run R8 the lanes were 10 um wide and could hold no filler of the least width of 5 um at 3 um from both straps, and drawing straps into the partition is no way out, since the top's LVS rejects its straps touching a partition's inner metal. After the two steps the partition has 39.3% Activ, 25.8% GatPoly, 37.3 to 47.2% on Metal1 to Metal5 and 30% TopMetal1. The platform's fill rules, with 2 x 5 um shapes 1.0 to 1.2 um apart, had left Metal2 to Metal4 at 24 to 30%.
+The partition routes nothing on TopMetal2, which carries the top's supply straps over it, so the metal fill of the table leaves that layer out at the partition. The top's straps are 6.2 um wide, VDD centred 6.9 um inside each partition's west edge, over the partition's VDD pins (centred 7 um inside), and VSS 20 um further, in every 40 um pitch; the grid generator takes each stripe's offset as the strap's centre. The 13.8 um lanes between them take the partition's own TopMetal2 fill: pieces 7.6 um wide and 9.8 um long, 3.1 um from the straps and from each other, which keeps the kit's 3 um from a filler to drawn TopMetal2 and to the next filler and its largest filler size of 10 um. The pieces cover 28.0% of the partition against the 25% minimum. In release 1.0 and the release 1.1 candidate the pieces were placed for straps centred 10 um inside the edge, so each touched the strap to its east in the merged GDS (TM2Fil.c), which neither level's sign-off DRC sees, since the top takes the partition as a black box; the flow after the candidate places them from the straps' centres, and ``make check-fill-spacing`` checks fill against drawn metal on both top metals of the merged GDS. The straps are not 6 um wide, the width of the partition's TopMetal1 straps, because the two levels' via stacks would then share names with different enclosures, and the GDS merge would join each such pair into one cell that is too wide for the top's stacks (5,220 TopMetal1 width errors in run R10). ``make check-via-names`` compares the via definitions that the two levels share by name. With the 10 um straps of run R8 the lanes were 10 um wide and could hold no filler of the least width of 5 um at 3 um from both straps, and drawing straps into the partition is no way out, since the top's LVS rejects its straps touching a partition's inner metal. After the two steps the partition has 39.3% Activ, 25.8% GatPoly, 37.3 to 47.2% on Metal1 to Metal5 and 30% TopMetal1. The platform's fill rules, with 2 x 5 um shapes 1.0 to 1.2 um apart, had left Metal2 to Metal4 at 24 to 30%. The TopMetal1 fill keeps the kit's 3 um from drawn TopMetal1 with 0.1 um to spare. At 4.9 um, the kit's spacing of a filler to the TRANS layer, which this design does not draw, only 460 pieces fitted between the top's signal wires on TopMetal1 in the band, and the top stood at 25.3% against the 25% minimum, with no room for a later change on that layer. At 3.1 um the top has 42.2% TopMetal1 (26.8% in its own part outside the partitions) and the partition 48.6%.
 
 Sign-off's extraction leaves the metal fill out, and the flow's reports do the same so that the two compare. Counted by the flow's extractor, the fill adds about 14% to the wire load of the worst paths, which costs the partition's worst setup path about 40 ps at the slow corner and would help hold. The margins below are sign-off's, without the fill.
 

@@ -114,14 +114,16 @@
         "datatype": 22,
         "width": [
           10.0,
+          5.0,
           5.0
         ],
         "height": [
           10.0,
-          10.0
+          10.0,
+          5.0
         ],
         "space_to_fill": 3.0,
-        "space_to_non_fill": 4.9
+        "space_to_non_fill": 3.1
       }
     },
     "TopMetal2": {

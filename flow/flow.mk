@@ -77,7 +77,7 @@ $(eval $(call stage,$(1),groute,cts,do-5_1_grt,5_1_grt,$(FLOW_DIR)/route.mk $(FL
 $(eval $(call stage,$(1),route,groute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,$(FLOW_DIR)/route.mk \
 	$(FLOW_DIR)/scripts/fill_rows.tcl,route))
 $(eval $(call stage,$(1),final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final,$(FLOW_DIR)/route.mk \
-	$(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/fill_layers.tcl $(FLOW_DIR)/fill.json,final))
+	$(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/fill_layers.tcl $(FLOW_DIR)/fill.json $$(wildcard $(FLOW_DIR)/$(1)/lane_fill.tcl),final))
 
 .PHONY: picture-$(1) routed-picture-$(1)
 picture-$(1): $(FLOW_BUILD)/$(1)/stamps/repair.done

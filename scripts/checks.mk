@@ -73,9 +73,9 @@ checks_timing = CHECK_LIBS="$(call checks_libs,$(1),$(3))" CHECK_SPEF="$(checks_
 .PHONY: flat-netlists checks-bad check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad flat-timing-bad
 
 checks: check-clocks check-hold-buffers check-channels check-ir-shift check-ir-func check-ir-flat check-ir-flat-shift flat-timing \
-	check-via-names
+	check-via-names check-fill-spacing
 checks-bad: check-clocks-bad check-hold-buffers-bad check-channels-bad check-ir-shift-bad check-ir-flat-bad check-ir-flat-shift-bad \
-	flat-timing-bad check-via-names-bad cell-counts-bad buffer-removal-bad
+	flat-timing-bad check-via-names-bad cell-counts-bad buffer-removal-bad check-fill-spacing-bad
 
 # Clock insertion and skew in functional mode, and the shift slots in shift mode. The
 # partition runs first at each corner and leaves its sinks' spread after its clock pin,
@@ -148,6 +148,26 @@ check-via-names-bad:
 		$(CHECKS_CASES)/via_names_top.def > $(CHECKS_BUILD)/via_names_bad.log
 	cat $(CHECKS_BUILD)/via_names_bad.log
 	grep -q "^MISS via: via5_6_6000_2000_1_6_840_840 differs" $(CHECKS_BUILD)/via_names_bad.log
+
+# Fill against drawn metal on TopMetal1 and TopMetal2 in the top's GDS with the partitions
+# merged in. The sign-off command's DRC of the top takes each partition as a black box, and
+# the partition's abstract leaves out its fill, so neither level's DRC sees the top's straps
+# against a partition's own fill. The python needs the klayout module.
+CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_TOP_GDS ?= $(CHECKS_FLOW)/tde_top/eco/6_1_merged.gds
+.PHONY: check-fill-spacing check-fill-spacing-bad
+check-fill-spacing:
+	$(CHECKS_KLAYOUT_PYTHON) $(CHECKS_SCRIPTS)/check_fill_spacing.py $(CHECKS_TOP_GDS)
+
+# a fill piece abutting a strap on TopMetal2, and one 3.5 um from a strap on TopMetal1
+check-fill-spacing-bad:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_KLAYOUT_PYTHON) $(CHECKS_PROJECT)/tests/flow/fill_spacing_case.py $(CHECKS_BUILD)/fill_spacing_bad.gds
+	! $(CHECKS_KLAYOUT_PYTHON) $(CHECKS_SCRIPTS)/check_fill_spacing.py $(CHECKS_BUILD)/fill_spacing_bad.gds \
+		> $(CHECKS_BUILD)/fill_spacing_bad.log
+	cat $(CHECKS_BUILD)/fill_spacing_bad.log
+	grep -q "^MISS fill: 1 fill shapes on TopMetal2" $(CHECKS_BUILD)/fill_spacing_bad.log
+	! grep -q "^MISS fill: .* on TopMetal1" $(CHECKS_BUILD)/fill_spacing_bad.log
 
 # Static IR drop at the typical corner at 1.25 times the power, against each level's
 # share of the drop, which its locked limits give at the workload's power. In shift

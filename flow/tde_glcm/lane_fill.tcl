@@ -1,7 +1,10 @@
 # TopMetal2 fill in the lanes between the top's straps. The top draws a strap of each net
-# every GRID_PITCH, TOP_STRAP_WIDTH wide and centred 10 um inside the partition's west edge
-# for VDD, half a pitch further for VSS. Each piece keeps 3.1 um from the straps and from the
-# next piece (TM2Fil.c and TM2Fil.b at 3 um), and is at most 10 um long (TM2Fil.a1).
+# every GRID_PITCH, TOP_STRAP_WIDTH wide, for VDD over the partition's VDD pin that ends 10 um
+# inside its west edge, and for VSS half a pitch further. The top's grid gives the stripe an
+# offset of 10 um less half a strap from that edge, which the grid generator takes as the
+# strap's centre, so the straps are centred 10 - TOP_STRAP_WIDTH / 2 um inside the edge. Each
+# piece keeps 3.1 um from the straps and from the next piece (TM2Fil.c and TM2Fil.b at 3 um),
+# and is at most 10 um long (TM2Fil.a1).
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set die [$block getDieArea]
@@ -19,7 +22,8 @@ if {$width < 5.0} {
 
 set pieces 0
 set area 0.0
-for {set centre [expr {$die_llx + 10.0 + $step / 2}]} {$centre + $width / 2 <= $die_urx - $clearance} \
+set strap_centre [expr {10.0 - $::env(TOP_STRAP_WIDTH) / 2.0}]
+for {set centre [expr {$die_llx + $strap_centre + $step / 2}]} {$centre + $width / 2 <= $die_urx - $clearance} \
     {set centre [expr {$centre + $step}]} {
   set x1 [$block micronsToDbu [expr {$centre - $width / 2}]]
   set x2 [$block micronsToDbu [expr {$centre + $width / 2}]]
