@@ -5,7 +5,9 @@ Each row is one run of the flow or of the sign-off command, with the commit it w
 
 The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a report, a review or a failing test.
 
-Release 1.0 is commit 98621bc, built by run R11 from a clean checkout by one ``make signoff``. Both levels give SIGNOFF PASS, in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes (r10_release.rst). The earlier candidate R9 (commit 2875240) was not signed off, since the partition's TopMetal2 density was open, and run R10 failed the top's DRC on via cells that the GDS merge joined across the levels. Run R8 closed the flow's parasitics against sign-off's, the slew limits and the density fill (r08_closure.rst).
+Release 1.0 is commit 98621bc, built by run R11 from a clean checkout by one ``make signoff``. Both levels give SIGNOFF PASS, in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes (r10_release.rst). The earlier candidate R9 (commit 2875240) was not signed off, since the partition's TopMetal2 density was open, and run R10 failed the top's DRC on via cells that the GDS merge joined across the levels. Run R8 closed the flow's parasitics against sign-off's, the slew limits and the density fill (r08_closure.rst). Found since, in run R15: release 1.0's top GDS with the partitions merged in breaks the kit's TM2Fil.c at 19,620 pieces of the partitions' TopMetal2 fill, which touch the top's straps; the sign-off runs, which take the partition as a black box at the top, did not see it (r14_release.rst).
+
+The release 1.1 candidate is commit e11f054, built by run R14 from a clean checkout by one ``make signoff`` (r14_release.rst). Both levels give SIGNOFF PASS in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. It places 94,877 standard cells in the chip with the spares apart, against 98,243, with less cell area at both levels and more hold margin, and it carries 80 spare cells in each level. It misses the aims of power below release 1.0's in every testbench run (0.7 to 1.0% above), of about 90,000 cells, and of more room in the top's TopMetal1 density (25.32%), so release 1.1 is not released. Run R13 (commit 934d905) passed sign-off at both levels but could not write the top's timing models. R11's cells by class are the baseline (r11_cell_classes.rst).
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +177,47 @@ Release 1.0 is commit 98621bc, built by run R11 from a clean checkout by one ``m
      - clean at both levels, extra rules and density included
      - 325,732 / 324,810
      - `release 1.0 <r10_release.rst>`_
+   * - R12
+     - 4874c77 to 934d905
+     - both
+     - release 1.1 layouts; full and release sign-off (partition), figures recorded (both)
+     - +0.516 / +0.423
+     - 0
+     - +0.078 / +0.056
+     - 
+     - partition clean, extra rules and density included
+     - 321,949 / 321,639
+     - `release 1.1 candidate <r14_release.rst>`_
+   * - R13
+     - 934d905
+     - both
+     - release 1.1, ``make signoff``; SIGNOFF PASS at both levels, the top's timing models not written
+     - +0.516 / +0.423
+     - 0
+     - +0.078 / +0.056
+     - 
+     - clean at both levels, extra rules and density included
+     - 321,949 / 321,639
+     - `release 1.1 candidate <r14_release.rst>`_
+   * - R14
+     - e11f054
+     - both
+     - release 1.1 candidate, ``make signoff``; SIGNOFF PASS at both levels, every own check passing
+     - +0.516 / +0.423
+     - 0
+     - +0.078 / +0.056
+     - 
+     - clean at both levels, extra rules and density included, each level with the other as a black box; the merged top breaks TM2Fil.c at 19,260 fill pieces (found in R15)
+     - 321,949 / 321,639
+     - `release 1.1 candidate <r14_release.rst>`_
+   * - R15
+     - ed337e2
+     - both
+     - the fill of ed337e2 on the layouts of e11f054 (routed DEFs equal to R14's); DRC of each level, the top with the partitions' insides, and the merged top's fill spacing
+     - 
+     - 
+     - 
+     - 
+     - DRC main rules and density clean at both levels (partition with the extra rules, top with the partitions' insides); fill spacing of the merged top clean
+     - 
+     - `release 1.1 candidate <r14_release.rst>`_
