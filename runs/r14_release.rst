@@ -3,7 +3,7 @@ R12 to R14: release 1.1 candidate
 
 The release 1.1 candidate is commit e11f054. It was cloned into an empty folder, with an empty build area, and built by one ``make signoff RUN_NAME=R14``. Both levels give SIGNOFF PASS in all four modes, in their full runs (the kit's extra DRC rules and density included) and in ``signoff run --release`` with nothing open in signoff/pending, and every own check of the run passes, the hand-off's timing models included; the manifests list 23 files for the partition and 25 for the top. The figures of both levels equal the recorded ones (the record checks pass) and every figure of the own checks equals R13's. The candidate is not released as 1.1: it misses the aims of power below release 1.0's in every testbench run, of about 90,000 placed cells, and of room in the top's TopMetal1 density, and its merged GDS, like release 1.0's, breaks the kit's TopMetal2 fill spacing where the partitions' fill meets the top's straps (Open and not checked, below).
 
-R13 was the same run at commit 934d905. Both levels gave SIGNOFF PASS in their full and release runs, and every own check passed but the hand-off's timing models: the script that writes them looks at every pin without parasitics, and stopped on the spare gates' open outputs, which are on no net (``STA-2200 get_property was given no object``). The top's models, and with them ``make check-model-top`` and ``make check-model-glcm``, were therefore missing. Commit e11f054 changes only that script (flow/scripts/write_models.tcl): it looks each such pin up in the database, passes over a pin on no net, and stops on any line that is neither a pin, a port nor the summary line, which it was seen to do once with an invented pin. The layouts of R13 and R14 come from the same files at the same thread count.
+R13 was the same run at commit 934d905. Both levels gave SIGNOFF PASS in their full and release runs, and every own check passed but the hand-off's timing models: the script that writes them looks at every pin without parasitics, and stopped on the spare gates' open outputs, which are on no net (a property query of the timer found no net). The top's models, and with them ``make check-model-top`` and ``make check-model-glcm``, were therefore missing. Commit e11f054 changes only that script (flow/scripts/write_models.tcl): it looks each such pin up in the database, passes over a pin on no net, and stops on any line that is neither a pin, a port nor the summary line, which it was seen to do once with an invented pin. The layouts of R13 and R14 come from the same files at the same thread count.
 
 R12 is the set of development runs on the same files in the working build area. The partition's full sign-off run on the layouts of 4874c77 and 99d1a61 recorded its figures with ``--record`` (commit 7ffda29). The build area was then lost with its machine, and the layouts of a0166f5 were built again from committed files: the partition's full and release runs repeated the recorded figures and gave SIGNOFF PASS, and the top's figures run recorded the top's figures (commit 934d905, before R13). The layouts of R12, R13 and R14 are built from the same files at the same thread count (8), and R14 repeated the recorded figures of both levels.
 
