@@ -3,3 +3,6 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 
 # settings of the layout tool for the sessions that write timing views
 export VIEWS_TIMING_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/views_timing.tcl
+
+# the layout tool's own setting that has its steps price power (flow/scripts/post_floorplan.tcl)
+export POWER_PRICE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/power_price.tcl
