@@ -191,48 +191,69 @@ report_slacks "after the repairs, with estimates on the nets that they changed"
 
 # The decap and fill cells stay where they were put before routing, except around new and
 # resized cells, which get room to be legalized in. Only those cells may move: the rest
-# are held while the rows are legalized.
-set margin [$block micronsToDbu $::env(ECO_ROOM)]
-set rooms {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_SPACER" && (![dict exists $cells_before [$inst getName]]
-      || [lindex [dict get $cells_before [$inst getName]] 0] ne [$master getName]
-      || [$inst getName] in $moved)} {
-    set box [$inst getBBox]
-    lappend rooms [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-set cleared 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach room $rooms {
-    lassign $room x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr cleared
-      break
+# are held while the rows are legalized. Where the room is too small for them (DPL-0036,
+# seen once with two cells beside a long buffer), the room is doubled, up to four times
+# ECO_ROOM, and the step stops if they still find no place.
+proc eco_rooms {block cells_before moved margin} {
+  set rooms {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER" && (![dict exists $cells_before [$inst getName]]
+        || [lindex [dict get $cells_before [$inst getName]] 0] ne [$master getName]
+        || [$inst getName] in $moved)} {
+      set box [$inst getBBox]
+      lappend rooms [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
+  return $rooms
 }
-puts "eco: $cleared decap and fill cells cleared around [llength $rooms] new and resized cells"
-set held {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved && ([$master getType] eq "CORE_SPACER"
-      || ([dict exists $cells_before [$inst getName]]
-          && [lindex [dict get $cells_before [$inst getName]] 0] eq [$master getName]))} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+proc eco_clear {block rooms} {
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach room $rooms {
+      lassign $room x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
+    }
   }
+  return $cleared
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach scale {1 2 4} {
+  set margin [$block micronsToDbu [expr {$::env(ECO_ROOM) * $scale}]]
+  set rooms [eco_rooms $block $cells_before $moved $margin]
+  set cleared [eco_clear $block $rooms]
+  puts "eco: $cleared decap and fill cells cleared within [expr {$::env(ECO_ROOM) * $scale}] um\
+    of [llength $rooms] new and resized cells"
+  set held {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved && ([$master getType] eq "CORE_SPACER"
+        || ([dict exists $cells_before [$inst getName]]
+            && [lindex [dict get $cells_before [$inst getName]] 0] eq [$master getName]))} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$failed} {
+    break
+  }
+  if {$scale == 4} {
+    utl::error FLW 931 "eco: the new and resized cells find no place within\
+      [expr {$::env(ECO_ROOM) * $scale}] um: $message"
+  }
+  puts "eco: legalizing failed ($message), room doubled"
 }
 check_placement -verbose
 

@@ -29,14 +29,14 @@ foreach name $unannotated {
   } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
     set net [$port getNet]
   } else {
-    utl::error FLW 922 "unparsed line in the unannotated list: $name"
+    utl::error FLW 932 "unparsed line in the unannotated list: $name"
   }
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     lappend stale [$net getName]
   }
 }
 if {[llength $stale] > 0} {
-  utl::error FLW 921 "[llength $stale] routed nets have no parasitics in $::env(MODEL_SPEF), such as [lindex $stale 0]"
+  utl::error FLW 933 "[llength $stale] routed nets have no parasitics in $::env(MODEL_SPEF), such as [lindex $stale 0]"
 }
 
 set ::clock_tree_built 1
