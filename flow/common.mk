@@ -37,7 +37,7 @@ export GRID_PITCH = 40
 export TOP_STRAP_WIDTH = 6.2
 
 # scan
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CELL = sg13g2_sdfrbpq_1
 export SCAN_CELL_WITH_QN = sg13g2_sdfrbp_1

@@ -54,7 +54,8 @@ $(FLOW_BUILD)/$(1)/constraints.sdc: FORCE
 $(eval $(call stage,$(1),synth,,do-yosys do-1_synth,1_synth,$(2) $(FLOW_BUILD)/$(1)/constraints.sdc \
 	$$(wildcard $(PROJECT_DIR)/constraints/$(1).*) $$(SDC_$(1))))
 $(eval $(call stage,$(1),floorplan,synth,do-2_1_floorplan,2_1_floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/scripts/floorplan_repair.tcl \
-	$(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/tracks.tcl))
+	$(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/post_floorplan.tcl $(FLOW_DIR)/scripts/tracks.tcl \
+	$$(wildcard $(PROJECT_DIR)/tools/power_price.tcl)))
 $(eval $(call stage,$(1),macros,floorplan,do-2_2_floorplan_macro,2_2_floorplan_macro,$(FLOW_DIR)/$(1)/macro_place.tcl))
 $(eval $(call stage,$(1),rows,macros,do-2_3_floorplan_tapcell,2_3_floorplan_tapcell,$(FLOW_DIR)/$(1)/rows.tcl))
 $(eval $(call stage,$(1),grid,rows,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,2_floorplan,$(wildcard $(FLOW_DIR)/$(1)/pdn.tcl $(FLOW_DIR)/$(1)/taps.tcl)))

@@ -58,6 +58,12 @@ export CLOCK_TRUNK_STEP = 400
 export CLOCK_TRUNK_CELL = sg13g2_buf_8
 export CLOCK_OFFSET_TCL = $(LEVEL_DIR)/clock_offset.tcl
 export PARTITION_CLOCK_OFFSET_CELL = sg13g2_buf_2
+# The tree may skew by 0.25 ns, the limit that the tree step names as leaving room for
+# legalizing and routing (CTS-0911: about 243 ps). Balanced to 0.1 ns across the 3.9 mm band,
+# it put 22 sg13g2_buf_16 and 35 sg13g2_buf_8 into the tree, and sign-off read 4.40 mW in
+# the tree's cells against 4.06 mW at 0.25 ns; the clocks' own check holds the skew over all
+# sinks, the partitions' registers included, to 0.8 ns.
+export CLOCK_MAX_SKEW = 0.25
 
 # route
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
