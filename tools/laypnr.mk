@@ -6,3 +6,7 @@ export VIEWS_TIMING_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/views_
 
 # the layout tool's own setting that has its steps price power (flow/scripts/post_floorplan.tcl)
 export POWER_PRICE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/power_price.tcl
+
+# the tree step's own options (flow/route.mk): its skew limit, and with CLOCK_TREE_TIMING = 0 a
+# tree balanced without regard to the data paths; expanded within each level's flow
+export CLOCK_TREE_TOOL_ARGS = -max_skew $$(CLOCK_MAX_SKEW) $$(if $$(filter 0,$$(CLOCK_TREE_TIMING)),-no_timing)
