@@ -7,7 +7,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export CLOCK_FANOUT = 8
 export CLOCK_MAX_SKEW = 0.1
-export CTS_ARGS = -sink_clustering_size $(CLOCK_FANOUT) -max_skew $(CLOCK_MAX_SKEW) -apply_ndr none
+# The tree step's own options, its skew limit (CLOCK_MAX_SKEW) and whether it balances the
+# tree without regard to the data paths (CLOCK_TREE_TIMING = 0), are given to it by the
+# layout tool's make include in tools/ as CLOCK_TREE_TOOL_ARGS.
+export CLOCK_TREE_TIMING = 1
+export CTS_ARGS = -sink_clustering_size $(CLOCK_FANOUT) -apply_ndr none $(CLOCK_TREE_TOOL_ARGS)
 # The flow's repair margins are also read by the placement's steps, so these are handed
 # to them inside the hooks of the later stages alone.
 export REPAIR_SETUP_MARGIN = 0.2

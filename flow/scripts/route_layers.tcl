@@ -22,3 +22,17 @@ if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
 if {[info exists ::env(ANTENNA_TCL)]} {
   source $::env(ANTENNA_TCL)
 }
+
+# Output ports whose wires run a long way from their driver, where a level names them
+# (WIDE_PORTS), route at twice the least width and spacing. The top's APB outputs cross
+# 1.6 mm of channel without rows on Metal4, where no repeater can stand, and sign-off read
+# their slew at 0.98 to 1.07 ns against the limit of 1 ns from one layout to the next.
+if {[info exists ::env(WIDE_PORTS)]} {
+  create_ndr -name wide_ports -width {Metal2:Metal5 0.4} -spacing {Metal2:Metal5 0.42}
+  set wide 0
+  foreach port [get_ports $::env(WIDE_PORTS)] {
+    assign_ndr -ndr wide_ports -net [get_full_name [get_nets -of_objects $port]]
+    incr wide
+  }
+  puts "wide ports: $wide nets at twice the least width and spacing"
+}

@@ -29,15 +29,15 @@ export CTS_ARGS += -root_buf sg13g2_buf_16
 # Below the root the tree takes cells up to sg13g2_buf_8, and may skew by 0.17 ns, the limit
 # that the tree step itself names as leaving room for legalizing and routing (CTS-0911). At
 # 0.1 ns, with every size, it put sg13g2_buf_16 at the root of each gated branch (25 below
-# the root), and sign-off read 2.634 mW in the tree's cells against 2.546 mW so.
+# the root), and sign-off read 2.634 mW in the tree's cells against 2.546 mW so. The tree is
+# balanced without regard to the data paths, which took its cells to 2.452 mW (the run
+# record R16 has each step); setup and hold are then repaired after it as before.
 export CLOCK_MAX_SKEW = 0.17
 export CTS_ARGS += -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8"
-# hold is repaired to 0.1 ns here, where the common 0.12 ns left the partition at
-# +0.078 ns with a quarter more hold cells
-export HOLD_SLACK_MARGIN = 0.1
+export CLOCK_TREE_TIMING = 0
 # Placement and repairs weigh power at 2% of area for each 1% (the layout tool's setting is in
 # tools/), and price the registers' clock pins by their clocks: with the tree above, sign-off
-# read 12.155 mW against 12.193 mW without the weight, at +0.414 ns of setup slack.
+# read 12.095 mW for the partition, at +0.454 ns of setup and +0.063 ns of hold slack.
 export POWER_WEIGHT = 2
 
 # route

@@ -29,6 +29,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 # on the north edge, and sign-off read 1.014 ns at prdata[21] behind a held sg13g2_buf_4.
 export LONG_PORT_WIRE = 1000
 export LONG_PORT_BUFFER_CELL = sg13g2_buf_16
+# Their wires route at twice the least width and spacing (flow/scripts/route_layers.tcl): on
+# Metal4 up the channel without rows, sign-off read 0.98 to 1.07 ns at these pins.
+export WIDE_PORTS = prdata[*] pready pslverr irq
 
 # The partitions' resets and the APB inputs cross the band, so the repairs after the tree
 # and the global route keep more in hand here, where sign-off's extraction reads these long
@@ -58,12 +61,17 @@ export CLOCK_TRUNK_STEP = 400
 export CLOCK_TRUNK_CELL = sg13g2_buf_8
 export CLOCK_OFFSET_TCL = $(LEVEL_DIR)/clock_offset.tcl
 export PARTITION_CLOCK_OFFSET_CELL = sg13g2_buf_2
+export CLOCK_LEAF_REACH = 500
+export CLOCK_LEAF_CELL = sg13g2_buf_4
 # The tree may skew by 0.25 ns, the limit that the tree step names as leaving room for
 # legalizing and routing (CTS-0911: about 243 ps). Balanced to 0.1 ns across the 3.9 mm band,
 # it put 22 sg13g2_buf_16 and 35 sg13g2_buf_8 into the tree, and sign-off read 4.40 mW in
 # the tree's cells against 4.06 mW at 0.25 ns; the clocks' own check holds the skew over all
 # sinks, the partitions' registers included, to 0.8 ns.
 export CLOCK_MAX_SKEW = 0.25
+# The top's placement and repairs do not weigh power: at 2% of area for each 1% sign-off read
+# its own cells at 27.878 and 27.908 mW against 28.053 mW, but setup slack fell to +0.100 ns
+# in one of the two runs and an APB output's slew passed 1 ns; at 1% setup was +0.241 ns.
 
 # route
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
