@@ -9,7 +9,7 @@ Release 1.0 is commit 98621bc, built by run R11 from a clean checkout by one ``m
 
 The release 1.1 candidate is commit e11f054, built by run R14 from a clean checkout by one ``make signoff`` (r14_release.rst). Both levels give SIGNOFF PASS in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. It places 94,877 standard cells in the chip with the spares apart, against 98,243, with less cell area at both levels and more hold margin, and it carries 80 spare cells in each level. It misses the aims of power below release 1.0's in every testbench run (0.7 to 1.0% above), of about 90,000 cells, and of more room in the top's TopMetal1 density (25.32%), so release 1.1 is not released. Run R13 (commit 934d905) passed sign-off at both levels but could not write the top's timing models. R11's cells by class are the baseline (r11_cell_classes.rst).
 
-After the candidate, run R16 went after its power at the cause, the clock trees (r16_power.rst): the partition's tree without ``sg13g2_buf_16`` below its root, skewed to the 0.17 ns that its tree step names and balanced without regard to the data paths, with placement and repairs weighing power; the top's tree skewed to the 0.25 ns that its step names; a buffer beside a register alone far out on a clock leaf; and the APB outputs' wires at twice the least width. On the layouts of commit 1b7a99c the chip's sign-off power is 76.36 mW against release 1.0's 76.66 mW, with setup +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top). The partition gives SIGNOFF PASS in its full run; the top passed sign-off's parasitics, power, slack, clocks, electrical and routing checks only. No release run has been made of these files yet.
+After the candidate, run R16 went after its power at the cause, the clock trees (r16_power.rst): the partition's tree without ``sg13g2_buf_16`` below its root, skewed to the 0.17 ns that its tree step names and balanced without regard to the data paths, with placement and repairs weighing power; the top's tree skewed to the 0.25 ns that its step names; a buffer beside a register alone far out on a clock leaf; and the APB outputs' wires at twice the least width. On the layouts of commit 1b7a99c the chip's sign-off power is 76.36 mW against release 1.0's 76.66 mW, every testbench run is 0.23 to 0.27 mW below release 1.0's, with setup +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top). The partition gives SIGNOFF PASS in its full run; the top passed sign-off's parasitics, power, slack, clocks, electrical and routing checks only. No release run has been made of these files yet.
 
 .. list-table::
    :header-rows: 1

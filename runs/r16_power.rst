@@ -158,11 +158,41 @@ What changed, each at a cause above:
 - The top's APB outputs (and ``pready``, ``pslverr``, ``irq``) route at twice the least width and spacing. They cross 1.6 mm of channel without rows on Metal4 from their held ``sg13g2_buf_16`` drivers, and sign-off read their slew at 0.98, 1.026 and 1.067 ns in three layouts, against the limit of 1 ns; with the wide wires every slew passes.
 - The ECO doubles the room it clears around new cells, up to four times, when they find no place (DPL-0036, seen once in these runs).
 
+Testbench runs
+--------------
+
+``make power-runs`` on the layouts of 1b7a99c, with sign-off's extraction of both levels at the typical corner (the partition's from its full run), whole chip in mW. Release 1.0's figures are those of R11's run record, R14's of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.0 (R11)
+     - candidate (R14)
+     - 1b7a99c
+   * - workload
+     - 77.1
+     - 77.881
+     - **76.829**
+   * - hazards
+     - 81.6
+     - 82.297
+     - **81.325**
+   * - capture
+     - 74.9
+     - 75.716
+     - **74.651**
+   * - memory BIST
+     - 104.2
+     - 104.925
+     - **103.971**
+
+Every run is below release 1.0's, by 0.23 to 0.27 mW (0.3%), on these development layouts. The release run has to show it again.
+
 Open
 ----
 
 - Neither level has been through a release run with these files, and the top was not signed off whole on these layouts (DRC, LVS, IR, the levels check and the own checks were not run on it here). Release 1.1 needs that run.
-- The testbench runs' power (``make power-runs``) is in the table below only if the run finished; see below.
 - Run-to-run spread: two top layouts from the same settings and partition differed by 0.09 mW, and with the power weight by 0.33 ns of setup slack. The chip's margin of 0.30 mW is three times that spread, not more.
 - The partition's setup slack is +0.454 ns (R14: +0.516 ns) and its fast hold +0.063 ns (R14: +0.078 ns), both above the aims. The weakest hold is into the memories' inputs at the fast corner.
 - Cells: not counted by class on these layouts.

@@ -8,7 +8,7 @@ Garrya-TDE is the defect patch texture and gradient descriptor engine of a wafer
 
 **Status: release 1.0 and the release 1.1 candidate give SIGNOFF PASS; both have a DRC error in the merged top found since, and the candidate misses three aims.** Release 1.0 is commit 98621bc (run R11, [runs/r10_release.rst](runs/r10_release.rst)); it is rebuilt by checking out that commit and running `make signoff` on an empty build area. The release 1.1 candidate is commit e11f054, built from a clean checkout on an empty build area by one `make signoff` (run R14, [runs/r14_release.rst](runs/r14_release.rst)). It takes out cells and area that timing did not need, at their cause, and adds spare cells for a later fix in metal only; the RTL is the same. Both levels give **SIGNOFF PASS** in all four modes, in the full runs (the kit's extra DRC rules and density included) and in `signoff run --release` with nothing open in signoff/pending, and every own check of the run passes. Against release 1.0 it places fewer standard cells (94,877 in the chip with the spares apart, against 98,243) and less cell area at both levels, with more setup and hold margin than the aims ask. Both GDS of the top, as handed off, break the kit's TopMetal2 fill spacing (TM2Fil.c) where each piece of the partitions' own TopMetal2 fill touches a strap of the top: the sign-off command checks the top with the partitions as black boxes and the partition without the top's straps, so neither run saw it. The flow after the candidate places that fill 3.1 um from the straps, and `make check-fill-spacing` holds fill to drawn metal on the top metals of the merged GDS. The candidate misses three aims, so it is not released as 1.1: the power of every testbench run is 0.7 to 1.0% above release 1.0's, the chip's cells are above the aim of about 90,000, and the top's TopMetal1 density (25.32% against a minimum of 25%) leaves no more room for a later metal change than before. The flow after the candidate (commit ed337e2) brings that density to 42.2% and places the partitions' fill clear of the straps; on the candidate's layouts with it (run R15) sign-off's DRC passes at both levels, the top with the partitions' insides checked, but neither level has been signed off whole with it, so the next release run is still to come. What was not checked is listed below and in [runs/](runs/README.rst).
 
-**Since the candidate (commit 1b7a99c, run R16, [runs/r16_power.rst](runs/r16_power.rst)):** the power aim was taken at its cause, the clock trees. The partition's tree has no `sg13g2_buf_16` below its root, is skewed to the 0.17 ns that its tree step names and balanced without regard to the data paths, and its placement and repairs weigh power; the top's tree is skewed to the 0.25 ns that its step names; a register alone far out on a clock leaf gets a buffer beside it; the APB outputs route at twice the least width, since their slew at the pins read 0.98 to 1.07 ns from one layout to the next. On these layouts the chip's sign-off power is **76.36 mW against release 1.0's 76.66 mW** (R14: 77.41 mW), with setup +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top). The partition gives SIGNOFF PASS in its full run; the top was run through sign-off's parasitics, power, slack, clocks, electrical and routing checks only. These files have not been through a release run, so release 1.1 is still open.
+**Since the candidate (commit 1b7a99c, run R16, [runs/r16_power.rst](runs/r16_power.rst)):** the power aim was taken at its cause, the clock trees. The partition's tree has no `sg13g2_buf_16` below its root, is skewed to the 0.17 ns that its tree step names and balanced without regard to the data paths, and its placement and repairs weigh power; the top's tree is skewed to the 0.25 ns that its step names; a register alone far out on a clock leaf gets a buffer beside it; the APB outputs route at twice the least width, since their slew at the pins read 0.98 to 1.07 ns from one layout to the next. On these layouts the chip's sign-off power is **76.36 mW against release 1.0's 76.66 mW** (R14: 77.41 mW), and every testbench run is below release 1.0's (workload 76.83 against 77.1 mW, hazards 81.33 against 81.6, capture 74.65 against 74.9, memory BIST 103.97 against 104.2), with setup +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top). The partition gives SIGNOFF PASS in its full run; the top was run through sign-off's parasitics, power, slack, clocks, electrical and routing checks only. These files have not been through a release run, so release 1.1 is still open.
 
 ## Targets and results
 
