@@ -1,17 +1,17 @@
 name,figure,value
 tde_glcm,bench_pair_cycles,3118
-tde_glcm,cell_area_um2,321949
+tde_glcm,cell_area_um2,324415
 tde_glcm,core_area_um2,1.2481e+06
 tde_glcm,die_area_um2,1.27505e+06
 tde_glcm,excepted_endpoints,0
 tde_glcm,exceptions,5
-tde_glcm,hold_slack_ns,0.077728
+tde_glcm,hold_slack_ns,0.063285
 tde_glcm,period_ns,8.333
-tde_glcm,power_mw,12.2819
-tde_glcm,setup_slack_ns,0.516096
+tde_glcm,power_mw,12.0951
+tde_glcm,setup_slack_ns,0.453634
 tde_glcm,synth_cells,16262
 tde_glcm,timed_endpoints,34047
-tde_glcm,wire_length_um,1.07929e+06
+tde_glcm,wire_length_um,1.07922e+06
 tde_top,bench_pair_cycles,3118
 tde_top,cell_area_um2,321639
 tde_top,core_area_um2,1.59447e+06
