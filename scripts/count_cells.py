@@ -27,7 +27,7 @@ CLASSES = [
     ("flops", "scan flops", "flip-flop and latch masters (sg13g2_dfrbp*, sg13g2_sdf*, sg13g2_dl[hl]*), scan or not"),
     ("gates", "clock gates", "masters sg13g2_lgcp* and sg13g2_slgcp*"),
     ("ties", "tie cells", "masters sg13g2_tiehi and sg13g2_tielo"),
-    ("clock", "clock-tree cells", "names clkbuf_*, clkload*, clk_trunk_* and *_clock_offset*"),
+    ("clock", "clock-tree cells", "names clkbuf_*, clkload*, clk_trunk_*, *_clock_offset* and *_clock_leaf*"),
     ("ports", "port buffers", "names input*, output* and port_buffer_*"),
     ("trees", "planned fanout trees", "names tree_*, the buffer trees of reset, scan enable and wide nets"),
     ("rules", "design-rule repair",
@@ -57,7 +57,7 @@ BUFFER = re.compile(r"sg13g2_buf_")
 INVERTER = re.compile(r"sg13g2_inv_")
 DELAY = re.compile(r"sg13g2_dlygate")
 SCAN = re.compile(r"sg13g2_sdf")
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload\d|clk_trunk_)|_clock_offset\d*$")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload\d|clk_trunk_)|_clock_(offset|leaf)\d*$")
 PORT_BUFFER = re.compile(r"^(input\d+|output\d+|port_buffer_)")
 HOLD = re.compile(r"^hold\d+$")
 # timing repair also names some of its buffers fanout* and load_slew*, and these count
