@@ -13,17 +13,17 @@ tde_glcm,synth_cells,16262
 tde_glcm,timed_endpoints,34047
 tde_glcm,wire_length_um,1.07922e+06
 tde_top,bench_pair_cycles,3118
-tde_top,cell_area_um2,321639
+tde_top,cell_area_um2,321619
 tde_top,core_area_um2,1.59447e+06
 tde_top,die_area_um2,7.23977e+06
 tde_top,excepted_endpoints,13120
 tde_top,exceptions,35
-tde_top,hold_slack_ns,0.0559
+tde_top,hold_slack_ns,0.05243
 tde_top,max_delays_ns,8.333
 tde_top,multicycles,11
 tde_top,period_ns,8.333
-tde_top,power_mw,77.4121
-tde_top,setup_slack_ns,0.423065
+tde_top,power_mw,76.3582
+tde_top,setup_slack_ns,0.58995
 tde_top,synth_cells,14169
 tde_top,timed_endpoints,37453
-tde_top,wire_length_um,2.19913e+06
+tde_top,wire_length_um,2.22122e+06
