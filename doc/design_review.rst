@@ -81,7 +81,7 @@ The plan was reviewed before design work started, from the requirements and the 
 Release 1.1
 -----------
 
-The plan of release 1.1 (recovery of area and power, spare cells for metal-only changes) was reviewed before the work started, by reading it against the requirements and release 1.0. No requirement was eased. The findings AR-1 to AR-5 and their fixes are below, each with the test or run of the release that covers it.
+The plan of release 1.1 (recovery of area and power, spare cells for metal-only changes) was reviewed before the work started, by reading it against the requirements and release 1.0. No requirement was eased. The findings AR-1 to AR-5 and their fixes are below, each with the test or run of the release that covers it. Each of those tests and runs is part of ``make signoff``, and each passed in release 1.1's run R17 (the run record of R17 gives their figures).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Garrya-TDE integration notes
 ============================
 
-Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,866 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.0 is built and signed off by run R11 from commit 98621bc. The release 1.1 candidate, commit e11f054, is built and signed off by run R14; it has the same RTL and adds spare cells, and its power is above release 1.0's, so it is not yet released (see the README's status). The top's GDS of both, with the partitions merged in, breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where the partitions' TopMetal2 fill touches the top's straps, which the sign-off runs do not see; the flow after the candidate mends it (see the density notes below and the run record of R14). What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
+Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,866 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.1 is built and signed off by run R17 from commit f1c95b2. It has the RTL of release 1.0 (run R11, commit 98621bc), fewer cells and less power, and spare cells for a later fix in metal only. The top's GDS of release 1.0 and of the release 1.1 candidate (run R14, commit e11f054), with the partitions merged in, breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where the partitions' TopMetal2 fill touches the top's straps, which the sign-off runs do not see; release 1.1 mends it (see the density notes below and the run record of R17). The figures below are release 1.1's, with release 1.0's beside them. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ The sign-off command times the top through the partition's model, and it neither
      - what it compares
      - bar
      - release 1.0
-     - release 1.1 candidate
+     - release 1.1
    * - sign-off command, release run of each level
      - timing in all four modes at slow and fast on its own extraction, port budgets, slews, power, static IR at the workload's power, DRC (main rules and density), LVS, antennas, the testbench on the final netlists, equivalence
      - SIGNOFF PASS
@@ -107,7 +107,7 @@ The sign-off command times the top through the partition's model, and it neither
      - each level's slow and fast model against the full level at every port in the func mode: latest and earliest input arrival that meet setup and hold, latest and earliest output arrival, with input edges of 75 ps (slow) and 32 ps (fast)
      - 20 ps
      - worst 15.4 ps at the top, 3.4 ps at the partition
-     - worst 13.7 ps at the top, 2.9 ps at the partition
+     - worst 14.1 ps at the top, 2.9 ps at the partition
    * - ``make check-handoff-sdc``
      - each written SDC, read alone in a bare timer, against its source constraints: worst slack overall, from the inputs and to the outputs, 12 mode and corner pairs a level
      - 1 ps
@@ -117,33 +117,33 @@ The sign-off command times the top through the partition's model, and it neither
      - both levels flat on sign-off's extraction of each, modes func, capture, bist and shift at slow and fast
      - 0 ns
      - setup +0.514 ns, hold +0.033 ns between registers; +1.037 ns and +0.250 ns across the boundary
-     - setup +0.469 ns, hold +0.056 ns between registers; +1.247 ns and +0.180 ns across the boundary
+     - setup +0.460 ns, hold +0.052 ns between registers; +1.515 ns and +0.230 ns across the boundary
 
 The project's checks have variants on a bad input (``checks-bad``, ``flat-timing-bad``, ``check-model-top-bad``, ``check-handoff-sdc-bad``), and each was seen to fail.
 
-.. list-table:: Sign-off figures, release 1.1 candidate (release 1.0 in brackets)
+.. list-table:: Sign-off figures, release 1.1 (release 1.0 in brackets)
    :header-rows: 1
 
    * - figure
      - `tde_glcm`
      - `tde_top`
    * - setup slack, all modes, slow corner
-     - +0.516 ns (+0.626)
-     - +0.423 ns (+0.514)
+     - +0.454 ns (+0.626)
+     - +0.590 ns (+0.514)
    * - hold slack, all modes, slow and fast
-     - +0.078 ns (+0.047)
-     - +0.056 ns (+0.033)
+     - +0.063 ns (+0.047)
+     - +0.052 ns (+0.033)
    * - power of the sustained workload, typical corner
-     - 12.28 mW, one copy (12.18)
-     - 77.41 mW, whole block, each copy at 12.28 mW (76.66)
+     - 12.10 mW, one copy (12.18)
+     - 76.36 mW, whole block, each copy at 12.10 mW (76.66)
    * - die area
      - 920 x 1,386 um (920 x 1,416)
      - 3,880 x 1,866 um (3,880 x 1,896)
    * - density rules
-     - met, TopMetal2 28.1% (28.0%)
-     - met, TopMetal1 25.3% (25.5%), TopMetal2 50.7%
+     - met, TopMetal1 48.6% (30.0%), TopMetal2 28.1% (28.0%)
+     - met, TopMetal1 42.3% (25.5%), TopMetal2 50.7%
 
-The release run of each level compares its figures with those recorded in runs/signoff.csv. For the release 1.1 candidate the partition's were recorded by its full run in R12 and the top's by its figures run in R12, on layouts built from the same files as R14's.
+The release run of each level compares its figures with those recorded in runs/signoff.csv. For release 1.1 the partition's were recorded by its figures run on the layouts of 1b7a99c in the working build area, which R17 repeated byte for byte, and the top's by R17's own figures run.
 
 Outline and pins
 ----------------
@@ -207,28 +207,28 @@ The power of each level comes from the testbench runs on the final netlists of b
 
    * - run
      - mode
-     - whole block (mW), release 1.1 candidate
+     - whole block (mW), release 1.1
      - heaviest partition copy (mW)
      - whole block (mW), release 1.0
    * - ``+test=workload``, sustained patterned workload
      - functional
-     - 77.9
-     - 12.3
+     - 76.83
+     - 12.16
      - 77.1
    * - ``+test=hazards``
      - functional
-     - 82.3
-     - 14.0
+     - 81.33
+     - 13.82
      - 81.6
    * - ``+test=capture``
      - scan capture
-     - 75.7
-     - 11.9
+     - 74.65
+     - 11.70
      - 74.9
    * - ``+test=bist``
      - memory BIST
-     - 104.9
-     - 18.9
+     - 103.97
+     - 18.76
      - 104.2
 
 Memory BIST accesses every memory in every cycle and draws more than any functional run. The chip's supply must allow for it, although it is a test mode and the IR limit is not held in it.
@@ -238,7 +238,7 @@ Static IR drop
 
 The specification's 2% per rail holds at 1.25 times the power of the heaviest functional workload, and again in shift with scan data toggling at 50%. Since the drops of the two levels add, the limit is shared out as 0.6% for the partition and 1.0% for the top at 1.0 times the power, that is 0.75% and 1.25% at 1.25 times. The flat run draws every partition's cells and grid into the top and feeds both rails at the top's six taps alone, and it is the figure held to 2%. In shift every cell takes the timer's power at the shift activity, averaged over the 50 ns frame in which each group shifts once. All runs are at the typical corner with a 1.2 V supply.
 
-.. list-table:: Static IR drop at 1.25 times the power, release 1.1 candidate (run R14)
+.. list-table:: Static IR drop at 1.25 times the power, release 1.1 (run R17)
    :header-rows: 1
 
    * - check
@@ -249,39 +249,39 @@ The specification's 2% per rail holds at 1.25 times the power of the heaviest fu
      - limit
    * - partition alone (``check-ir-func``)
      - functional, hazards run
-     - 14.0
+     - 13.8
      - 0.08
-     - 0.06
+     - 0.10
      - 0.75%
    * - top alone (``check-ir-func``)
      - functional, hazards run
-     - 82.4
-     - 0.73
-     - 0.74
+     - 81.5
+     - 0.69
+     - 0.71
      - 1.25%
    * - flat (``check-ir-flat``)
      - functional, hazards run
-     - 82.4
-     - 0.93
-     - 0.88
+     - 81.4
+     - 0.89
+     - 0.87
      - 2%
    * - partition alone (``check-ir-shift``)
      - shift, 50% toggling
-     - 14.3
+     - 14.4
      - 0.07
-     - 0.06
+     - 0.07
      - 0.75%
    * - top alone (``check-ir-shift``)
      - shift, 50% toggling
-     - 86.5
-     - 0.64
+     - 86.8
+     - 0.62
      - 0.63
      - 1.25%
    * - flat (``check-ir-flat-shift``)
      - shift, 50% toggling
-     - 86.5
-     - 0.80
-     - 0.77
+     - 86.7
+     - 0.79
+     - 0.76
      - 2%
 
 The six IR reports of the hand-off are those of these runs. The levels' own checks add up to slightly less than the flat run, because each leaves out the current that the top's grid carries through the partitions' straps. The drop in memory BIST is given for information (``make check-ir-bist``, not part of the hand-off):
@@ -294,15 +294,15 @@ The six IR reports of the hand-off are those of these runs. The levels' own chec
      - VSS
      - functional limit, not held
    * - partition alone
-     - 0.09
-     - 0.06
+     - 0.08
+     - 0.10
      - 0.75%
    * - top alone
-     - 0.84
-     - 0.85
+     - 0.80
+     - 0.82
      - 1.25%
    * - flat
-     - 1.06
+     - 1.02
      - 1.01
      - 2%
 
@@ -346,7 +346,7 @@ Clocks
    * - insertion limit
      - 5.1 ns
 
-The project's clock check (``make check-clocks``) measures the latest arrival at any sink from the clock pin and the spread within each domain, with each partition's sinks taken from its own layout. The figures are the release 1.1 candidate's (run R14); release 1.0 had 3.444 ns and 0.283 ns for `clk` at the top and 1.208 ns and 0.187 ns in a partition. In R14 the spread of `clk` at the top runs from a flop of the band at 2.992 ns to the partition clock pin of `u_glcm3` at 3.468 ns; why the tree step left the partitions that much later than in release 1.0 was not traced.
+The project's clock check (``make check-clocks``) measures the latest arrival at any sink from the clock pin and the spread within each domain, with each partition's sinks taken from its own layout. The figures are release 1.1's (run R17); release 1.0 had 3.444 ns and 0.283 ns for `clk` at the top and 1.208 ns and 0.187 ns in a partition. In R17 the spread of `clk` at the top runs from a flop of the band at 3.049 ns to the partition clock pin of `u_glcm2` at 3.575 ns. The top's tree is balanced to a skew of 0.25 ns, the figure that its tree step gives for this layout, where 0.1 ns cost 22 `sg13g2_buf_16` and 0.69 mW; the partitions' clock pins, whose trees add their own 1.28 ns, end up later than the band's flops, and the spread stays inside the 0.8 ns limit and the 8 ns shift slots (least separation 8.154 ns).
 
 .. list-table::
    :header-rows: 1
@@ -358,28 +358,28 @@ The project's clock check (``make check-clocks``) measures the latest arrival at
      - skew, fast
      - limits
    * - `clk` at the top, partition sinks included
-     - 3.641 ns
-     - 1.599 ns
-     - 0.476 ns
-     - 0.205 ns
+     - 3.754 ns
+     - 1.636 ns
+     - 0.526 ns
+     - 0.238 ns
      - 5.1 ns, 0.8 ns
    * - `pclk`
-     - 1.401 ns
-     - 0.641 ns
-     - 0.048 ns
-     - 0.028 ns
+     - 1.546 ns
+     - 0.740 ns
+     - 0.086 ns
+     - 0.051 ns
      - 5.1 ns, 0.8 ns
    * - `tclk`
-     - 0.731 ns
-     - 0.362 ns
+     - 0.895 ns
+     - 0.436 ns
      -
      -
      - 5.1 ns
    * - `clk` in a partition, from its pin
-     - 1.264 ns
-     - 0.547 ns
-     - 0.127 ns
-     - 0.062 ns
+     - 1.281 ns
+     - 0.574 ns
+     - 0.122 ns
+     - 0.069 ns
      -
 
 Port timing and modes
@@ -597,9 +597,9 @@ A memory's signature compacts every word that it reads, and a partition's signat
 Density and fill
 ----------------
 
-Both levels are handed off with their fill, and sign-off runs the kit's density rules on each level's GDS as delivered. Decap and fill cells take every free site before detailed routing, metal fill follows the routing (1 um wide shapes on Metal1 to Metal5, 10 x 10 um and 5 x 10 um shapes on TopMetal1, 4.9 um from drawn TopMetal1 in the release 1.1 candidate and 3.1 um, with 5 x 5 um shapes too, in the flow after it and 10 x 5 um shapes on TopMetal2), and each partition then receives its own TopMetal2 fill in the lanes between the top's straps.
+Both levels are handed off with their fill, and sign-off runs the kit's density rules on each level's GDS as delivered. Decap and fill cells take every free site before detailed routing, metal fill follows the routing (1 um wide shapes on Metal1 to Metal5, 10 x 10 um, 5 x 10 um and 5 x 5 um shapes on TopMetal1 3.1 um from drawn TopMetal1, where the release 1.1 candidate kept 4.9 um and had no 5 x 5 um shapes, and 10 x 5 um shapes on TopMetal2), and each partition then receives its own TopMetal2 fill in the lanes between the top's straps.
 
-The partitions route nothing on TopMetal2, which carries the top's straps over them. Counted from each partition's west edge, the VDD straps are centred at 10 um and the VSS straps at 30 um, repeating every 40 um. The 13.8 um lanes between them hold the partition's own fill, pieces 7.6 um wide and 9.8 um long centred at 20 um, 40 um and so on, 3.1 um clear of the straps and of each other, which cover 28.0% of the partition. The fill is part of the partition's database and GDS. The partition's abstract shows nothing on TopMetal2, because the abstract writer would turn the fill into one obstruction over the whole partition and so keep the top's grid from reaching it, and the top's abstract covers TopMetal2 with the same single obstruction as every other layer.
+The partitions route nothing on TopMetal2, which carries the top's straps over them. Counted from each partition's west edge, the top's 6.2 um VDD straps are centred at 6.9 um and its VSS straps at 26.9 um, repeating every 40 um. The 13.8 um lanes between them hold the partition's own fill, pieces 7.6 um wide and 9.8 um long centred at 16.9 um, 36.9 um and so on, 3.1 um clear of the straps and of each other, which cover 28.0% of the partition. The fill is part of the partition's database and GDS. The partition's abstract shows nothing on TopMetal2, because the abstract writer would turn the fill into one obstruction over the whole partition and so keep the top's grid from reaching it, and the top's abstract covers TopMetal2 with the same single obstruction as every other layer.
 
 The chip must place no wire, via or fill of its own on any layer inside the block's outline, and its fill step must leave the outline out. A chip shape on TopMetal2 in a lane would merge with the partition's fill or break its spacing to the fill and the straps, faults that neither level's DRC or LVS could see because they ran without the chip's metal. The block meets the layer's density with what it holds, so it needs no fill from the chip.
 
@@ -614,7 +614,7 @@ Not checked
    * - the insides of the 19 memories in DRC and LVS at either level
      - sign-off takes the kit's memories as black boxes, whose layout is the kit's, and checks only their pins and the spacing and shorts of the block's metal to theirs
    * - the insides of the partitions in the top's DRC and LVS
-     - each partition's GDS is judged by its own level's run on the same file, and the top reads its result
+     - each partition's GDS is judged by its own level's run on the same file, and the top reads its result. Where the levels meet, ``make check-fill-spacing`` holds the fill to drawn metal on TopMetal1 and TopMetal2 of the merged GDS, which neither run sees.
    * - the top's abstract against its GDS
      - no tool compares the two. The writer's log lists the abstract's pins, supply pins and obstructions by edge and layer.
    * - the typical timing models, and the models in the shift, capture and bist modes

@@ -223,7 +223,7 @@ Inside a partition the four banks keep their own orientation (R0 or MX), because
 Planned size
 ~~~~~~~~~~~~
 
-The table above holds the specification's estimate of about 14,500 cells in each partition and 15,000 in the band, 73,000 in the chip. The corrected planned size is that of release 1.1, whose layouts the sizes of the floorplan follow.
+The table above holds the specification's estimate of about 14,500 cells in each partition and 15,000 in the band, 73,000 in the chip. The corrected planned size is that of release 1.1 (run R17), whose layouts the sizes of the floorplan follow.
 
 .. list-table:: Planned size of release 1.1
    :header-rows: 1
@@ -236,24 +236,24 @@ The table above holds the specification's estimate of about 14,500 cells in each
      - outline
    * - `tde_glcm`
      - 16,262
-     - 19,169
+     - 19,691
      - 80 (1,132 um2)
-     - 320,256 um2
+     - 322,722 um2
      - 920 x 1,386 um
    * - `tde_top`, its own cells
      - 14,169
-     - 18,201
+     - 18,180
      - 80 (1,132 um2)
-     - 316,386 um2
+     - 316,442 um2
      - 3,880 x 1,866 um
    * - chip, the top and four partitions
      - 79,217
-     - 94,877
+     - 96,944
      - 400 (5,660 um2)
-     - 1,597,410 um2
+     - 1,607,331 um2
      -
 
-The chip places 30% more cells than the estimate. Synthesis gives 8.5% more, most of it registers that the synthesis keeps so that sign-off's register comparison with the RTL holds. The rest is added by the layout, and ``make cell-counts`` gives it by class and stage. The largest share comes from the library's fanout limit of 8. The reset and scan enable of each level's 2,500 registers take at least 359 buffers each in trees of that fanout (565 and 579 tree buffers stand in the partition and the top), and design-rule repair adds 1,306 and 1,634 buffers for fanout and for the slew of long wires at the 1.0 ns limit. Setup repair adds 841 and 1,627 cells, the memory inputs' hold 275 and 517 delay cells, and the clock trees 409 and 444 buffers. The estimate counted the function's gates alone.
+The chip places 33% more cells than the estimate. Synthesis gives 8.5% more, most of it registers that the synthesis keeps so that sign-off's register comparison with the RTL holds. The rest is added by the layout, and ``make cell-counts`` gives it by class and stage. The largest share comes from the library's fanout limit of 8. The reset and scan enable of each level's 2,500 registers take at least 359 buffers each in trees of that fanout (463 and 594 tree buffers stand in the partition and the top), and design-rule repair adds 1,496 and 1,677 buffers for fanout and for the slew of long wires at the 1.0 ns limit. Setup repair adds 1,428 and 1,543 cells, the memory inputs' hold 298 and 519 delay cells, and the clock trees 411 and 434 buffers. The partition's placement and repairs weigh power, which has them mend a path with more small cells where they would size cells up: about 417 of the partition's cells, 1,668 in the chip, for 0.056 mW a partition. The estimate counted the function's gates alone.
 
 Spare cells
 ~~~~~~~~~~~

@@ -7,9 +7,11 @@ The RTL is frozen at commit e01b9c1. Later RTL changes need a reason from a repo
 
 Release 1.0 is commit 98621bc, built by run R11 from a clean checkout by one ``make signoff``. Both levels give SIGNOFF PASS, in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes (r10_release.rst). The earlier candidate R9 (commit 2875240) was not signed off, since the partition's TopMetal2 density was open, and run R10 failed the top's DRC on via cells that the GDS merge joined across the levels. Run R8 closed the flow's parasitics against sign-off's, the slew limits and the density fill (r08_closure.rst). Found since, in run R15: release 1.0's top GDS with the partitions merged in breaks the kit's TM2Fil.c at 19,620 pieces of the partitions' TopMetal2 fill, which touch the top's straps; the sign-off runs, which take the partition as a black box at the top, did not see it (r14_release.rst).
 
-The release 1.1 candidate is commit e11f054, built by run R14 from a clean checkout by one ``make signoff`` (r14_release.rst). Both levels give SIGNOFF PASS in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. It places 94,877 standard cells in the chip with the spares apart, against 98,243, with less cell area at both levels and more hold margin, and it carries 80 spare cells in each level. It misses the aims of power below release 1.0's in every testbench run (0.7 to 1.0% above), of about 90,000 cells, and of more room in the top's TopMetal1 density (25.32%), so release 1.1 is not released. Run R13 (commit 934d905) passed sign-off at both levels but could not write the top's timing models. R11's cells by class are the baseline (r11_cell_classes.rst).
+The release 1.1 candidate is commit e11f054, built by run R14 from a clean checkout by one ``make signoff`` (r14_release.rst). Both levels give SIGNOFF PASS in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. It places 94,877 standard cells in the chip with the spares apart, against 98,243, with less cell area at both levels and more hold margin, and it carries 80 spare cells in each level. It misses the aims of power below release 1.0's in every testbench run (0.7 to 1.0% above), of about 90,000 cells, and of more room in the top's TopMetal1 density (25.32%), so it was not released as 1.1. Run R13 (commit 934d905) passed sign-off at both levels but could not write the top's timing models. R11's cells by class are the baseline (r11_cell_classes.rst).
 
-After the candidate, run R16 went after its power at the cause, the clock trees (r16_power.rst): the partition's tree without ``sg13g2_buf_16`` below its root, skewed to the 0.17 ns that its tree step names and balanced without regard to the data paths, with placement and repairs weighing power; the top's tree skewed to the 0.25 ns that its step names; a buffer beside a register alone far out on a clock leaf; and the APB outputs' wires at twice the least width. On the layouts of commit 1b7a99c the chip's sign-off power is 76.36 mW against release 1.0's 76.66 mW, every testbench run is 0.23 to 0.27 mW below release 1.0's, with setup +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top). The partition gives SIGNOFF PASS in its full run; the top passed sign-off's parasitics, power, slack, clocks, electrical and routing checks only. No release run has been made of these files yet.
+After the candidate, run R16 went after its power at the cause, the clock trees (r16_power.rst): the partition's tree without ``sg13g2_buf_16`` below its root, skewed to the 0.17 ns that its tree step names and balanced without regard to the data paths, with placement and repairs weighing power; the top's tree skewed to the 0.25 ns that its step names; a buffer beside a register alone far out on a clock leaf; and the APB outputs' wires at twice the least width. On the layouts of commit 1b7a99c the chip's sign-off power is 76.36 mW against release 1.0's 76.66 mW, every testbench run is 0.23 to 0.27 mW below release 1.0's, with setup +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top). The partition gives SIGNOFF PASS in its full run; the top passed sign-off's parasitics, power, slack, clocks, electrical and routing checks only. These layouts are those of release 1.1.
+
+Release 1.1 is commit f1c95b2, built by run R17 from a clean checkout by one ``make signoff`` (r17_release.rst). Its layouts are byte for byte those of R16. Both levels give SIGNOFF PASS in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. Against release 1.0 it places 96,944 standard cells in the chip with the spares apart, against 98,243, with less cell area at both levels, its chip draws 76.36 mW against 76.66 mW in sign-off's workload and less in every testbench run, its margins are above the aims, its top's TopMetal1 density is 42.3%, and the merged top keeps the kit's fill spacing on the top metals. It carries 80 spare cells in each level. It misses the aim of about 90,000 cells; the run record's class table says which cells remain and which paths need them.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,14 @@ After the candidate, run R16 went after its power at the cause, the clock trees 
      - partition clean, extra rules and density included; top not run
      - 324,410 / 
      - `power of the clock trees <r16_power.rst>`_
+   * - R17
+     - f1c95b2
+     - both
+     - release 1.1, ``make signoff``; SIGNOFF PASS at both levels, every own check passing
+     - +0.454 / +0.590
+     - 0
+     - +0.063 / +0.052
+     - 
+     - clean at both levels, extra rules and density included, each level with the other as a black box; fill spacing of the merged top clean
+     - 324,415 / 321,620
+     - `release 1.1 <r17_release.rst>`_
