@@ -1,6 +1,9 @@
 # placement and routing by laypnr, which runs the flow's OpenROAD scripts
 export OPENROAD_EXE = /usr/local/bin/laypnr
 
+# this include, which the flow's tree stage is keyed on, since it holds the tree step's options
+LAYOUT_TOOL_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+
 # settings of the layout tool for the sessions that write timing views
 export VIEWS_TIMING_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/views_timing.tcl
 
