@@ -73,7 +73,7 @@ $(eval $(call stage,$(1),repair,detail,do-3_6_place_repair_timing,3_6_place_repa
 # repaired placement. The final stage writes its own DEF and netlist, then the GDS.
 $(eval $(call stage,$(1),cts,repair,do-4_1_cts do-4_cts,4_cts,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/post_cts.tcl $(FLOW_DIR)/scripts/recover.tcl \
 	$(FLOW_DIR)/scripts/report_clock.tcl $$(wildcard $(FLOW_DIR)/$(1)/clock_*.tcl) \
-	$$(wildcard $(PROJECT_DIR)/tools/laypnr.mk),cts))
+	$(LAYOUT_TOOL_MK),cts))
 $(eval $(call stage,$(1),groute,cts,do-5_1_grt,5_1_grt,$(FLOW_DIR)/route.mk $(FLOW_DIR)/scripts/route_layers.tcl \
 	$$(wildcard $(FLOW_DIR)/$(1)/antenna*.tcl),global_route))
 $(eval $(call stage,$(1),route,groute,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,$(FLOW_DIR)/route.mk \
