@@ -459,6 +459,8 @@ The whole run took 4 h 16 min. Other runs shared the machine during it: the part
 
 The hand-off manifests name commit f1c95b2 "(modified)": the top's figures run writes its figures into runs/signoff.csv of the checkout before the top's release run compares them, and that file is the only one that differs from the commit (the recorded figures are committed after the run).
 
+After the run, commit 5b4214f keys the tree stage on the layout tool's include by a variable that the include sets, which changes that include by one line. The working build at 5b4214f redid the tree stage and all after it at both levels, at 8 threads, and gave routed DEFs of both levels and the top's ECO byte for byte equal to R17's. CI (``.ci/run``) passed on a clean clone of 5b4214f with an empty HOME.
+
 Sign-off
 --------
 
