@@ -76,3 +76,21 @@ tools-present:
 	@for tool in $(GATESYN) $(EQCHECK) laypnr poppy; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# The top of the patched copy of the sources that the ECO of release 1.2 makes
+# (eco/source.mk), synthesized as the top is: the equivalence of the ECO's layout is
+# proved against it.
+ECO_SOURCE_DIR ?= build/eco/src
+TOP_ECO_SYNTH := $(abspath build/synth/tde_top_eco)
+TOP_ECO_FILES = $(addprefix $(ECO_SOURCE_DIR)/,$(TOP_FILES))
+
+.PHONY: synth-top-eco
+synth-top-eco: $(TOP_ECO_SYNTH)/synth.v
+
+$(TOP_ECO_SYNTH)/synth.v: tools/synth.tcl $(wildcard eco/*.patch) $(TOP_FILES) $(wildcard constraints/tde_top.*)
+	$(MAKE) eco-source
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	SYNTH_TOP=tde_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/tde_top.flow.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+		SYNTH_BLACKBOX=tde_glcm $(GATESYN) tools/synth.tcl $(TOP_ECO_FILES) > $(@D)/synth.log 2>&1
+	cat $(@D)/counts.txt
