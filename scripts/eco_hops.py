@@ -84,9 +84,24 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics of that layout at the slow corner")
     parser.add_argument("--changes", help="the ECO's list of changes, whose rerouted nets are reported")
     parser.add_argument("--pairs", nargs="*", default=[], help="DRIVER:LOAD instance pairs, given as planned hops")
+    parser.add_argument("--spares", action="store_true", help="list the spare cells by cluster and chain")
     args = parser.parse_args()
 
     units, places, nets = read_def(args.def_path)
+
+    if args.spares:
+        groups = {}
+        for name, (cell, x, y) in places.items():
+            match = re.match(r"spare_(flop_)?(\d+)_", name)
+            if match and not name.startswith("spare_tie"):
+                key = ("chain " if match.group(1) else "cluster ") + match.group(2)
+                groups.setdefault(key, []).append((cell.replace("sg13g2_", ""), x, y))
+        print(f"{'spares':12} {'x um':>7} {'y um':>6}  cells")
+        for key in sorted(groups, key=lambda key: (key.split()[0], int(key.split()[1]))):
+            cells = groups[key]
+            x = sum(cell[1] for cell in cells) / len(cells) / units
+            y = sum(cell[2] for cell in cells) / len(cells) / units
+            print(f"{key:12} {x:7.0f} {y:6.0f}  {' '.join(sorted(cell[0] for cell in cells))}")
 
     if args.pairs:
         print(f"{'hop':48} {'length um':>9} {'wire pF':>8}")
