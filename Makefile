@@ -1,21 +1,27 @@
 SHELL := /bin/bash
 
+include flow/final.mk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tests/tests.mk
 include scripts/correlate.mk
 include scripts/power.mk
+# The ECO's make files come after the checks, because eco/base.mk would otherwise set the
+# checks' folder relative to where make runs, and the checks change into their folders.
+include flow/eco_function.mk
+include eco/source.mk
+include eco/base.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: all handoff signoff ci ci-function ci-flow ci-equivalence ci-early ci-floorplan bench model cases
+.PHONY: all handoff signoff ci ci-function ci-eco ci-flow ci-equivalence ci-early ci-floorplan bench model cases
 
 all: handoff
 
 # hand-off views of both levels, once their layouts are built (flow/handoff.mk)
 include flow/handoff.mk
-handoff: gds-glcm abstract-glcm gds-top eco-top
+handoff: gds-glcm abstract-glcm gds-top eco-top $(TOP_FINAL_TARGET)
 	$(MAKE) handoff-files
 
 # Every level from its sources to GDS, the sign-off command's release run on each, which
@@ -24,8 +30,12 @@ handoff: gds-glcm abstract-glcm gds-top eco-top
 # partition's full run goes beside its release run. The top reads the partition's runs, for
 # the levels check and for the partitions' power, so its figures are recorded after them by the
 # checks that give them, and its release run follows, beside its DRC with the extra rules.
-# Every step runs even where one before it failed, and the log shows each step's result.
-FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/eco/6_final.v
+# The top's function ECO is made on release 1.1's final top after the base check, which
+# compares the rebuilt layouts with that release's. A differing base shows in the log, and the
+# run goes on. Every later step runs even where one before it failed, and the log shows each
+# step's result.
+FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/$(TOP_FINAL)/6_final.v
+FINAL_RTL = SIM_TOP_RTL="$(call design_files,$(TOP_DESIGN))"
 # $(1) level, $(2) command beside its release run, $(3) its log
 signoff_release = $(2) > $(3) 2>&1 & beside=$$!; \
 	$(SIGNOFF) run signoff/$(1).toml --release || status=1; \
@@ -33,18 +43,27 @@ signoff_release = $(2) > $(3) 2>&1 & beside=$$!; \
 	grep -E "^(FAIL|SIGNOFF)" $(3)
 # the checks that give the top's recorded figures
 TOP_FIGURE_CHECKS = size,bench,placement,routing,power,slack,constrained,exceptions
+# The extra rules' make is named through a variable, because make -n runs every line that
+# names $(MAKE), and on this line that would start the release run.
+drc_extra_top = $(MAKE) drc-extra-top
 stage_time = @echo "stage $(1): $$(date -u +%H:%M:%S)"
 signoff:
 	$(call stage_time,layouts)
 	$(MAKE) gds-glcm abstract-glcm gds-top eco-top
+ifeq ($(TOP_FINAL),eco_function)
+	$(call stage_time,function change of the top)
+	-$(MAKE) eco-base-check
+	$(MAKE) eco-source synth-top-eco eco-function-top
+endif
 	mkdir -p build/signoff
 	$(call stage_time,sign-off of tde_glcm)
 	-@status=0; $(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out build/signoff/tde_glcm_full,\
 		build/signoff/tde_glcm_full.log); exit $$status
 	$(call stage_time,the top's figures)
-	-$(SIGNOFF) run signoff/tde_top.toml --record --only $(TOP_FIGURE_CHECKS) --out build/signoff/tde_top_figures
-	$(call stage_time,sign-off of tde_top)
-	-@status=0; $(call signoff_release,tde_top,$(MAKE) drc-extra-top,build/signoff/tde_top_extra.log); exit $$status
+	-$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --record --only $(TOP_FIGURE_CHECKS) --out build/signoff/$(TOP_SIGNOFF)_figures
+	$(call stage_time,sign-off of $(TOP_SIGNOFF))
+	-@status=0; $(call signoff_release,$(TOP_SIGNOFF),$(drc_extra_top),build/signoff/$(TOP_SIGNOFF)_extra.log); \
+		exit $$status
 	$(call stage_time,hand-off)
 	-$(MAKE) handoff-files
 	$(call stage_time,correlation and power)
@@ -53,18 +72,20 @@ signoff:
 	-$(MAKE) -k checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
 		check-handoff-sdc check-model-top check-model-glcm cell-counts buffer-removal-bad
 	$(call stage_time,simulations)
-	-$(MAKE) -k scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS)
+	-$(MAKE) -k scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS) $(FINAL_RTL)
 	-$(MAKE) handoff-manifest
 	$(call stage_time,end)
 
 # The top's DRC with the kit's extra rules, which its configuration leaves out at this size:
 # about an hour on single cores, run outside CI from a run-time copy of the configuration
+DRC_EXTRA_CONFIGURATION ?= signoff/$(TOP_SIGNOFF).toml
+DRC_EXTRA = build/signoff/$(basename $(notdir $(DRC_EXTRA_CONFIGURATION)))_extra
 .PHONY: drc-extra-top
 drc-extra-top:
 	mkdir -p build/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tde_top.toml > build/signoff/tde_top_extra.toml
-	grep -q "^extra_rules = true$$" build/signoff/tde_top_extra.toml
-	$(SIGNOFF) run build/signoff/tde_top_extra.toml --only drc --out build/signoff/tde_top_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIGURATION) > $(DRC_EXTRA).toml
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA).toml
+	$(SIGNOFF) run $(DRC_EXTRA).toml --only drc --out $(DRC_EXTRA)
 
 # Sign-off's power of each instance summed by cell class, from the partition's full run and the
 # top's figures run of make signoff; and the top's setup-repair cells by the block that the worst
@@ -72,35 +93,35 @@ drc-extra-top:
 .PHONY: power-by-class setup-repair-paths
 power-by-class:
 	python3 scripts/power_by_class.py --partition-dir $(FLOW_BUILD)/tde_glcm --top-dir $(FLOW_BUILD)/tde_top \
-		--partition-power build/signoff/tde_glcm_full/power/instances.tsv \
-		--top-power build/signoff/tde_top_figures/power/instances.tsv | tee $(CHECKS_BUILD)/power_by_class.txt
+		--top-ecos $(TOP_ECOS) --partition-power build/signoff/tde_glcm_full/power/instances.tsv \
+		--top-power build/signoff/$(TOP_SIGNOFF)_figures/power/instances.tsv | tee $(CHECKS_BUILD)/power_by_class.txt
 
 setup-repair-paths:
 	mkdir -p $(CHECKS_BUILD)
 	$(call orfs,tde_top) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/setup_repair_paths.tcl \
-		RUN_LOG_NAME_STEM=setup_repair_paths REPORT_DB=eco/6_final.odb REPORT_SDC=eco/6_final.sdc \
-		REPORT_SPEF=$(FLOW_BUILD)/tde_top/eco/6_final.spef REPORT_OUT=$(CHECKS_BUILD)/setup_repair_paths.txt
+		RUN_LOG_NAME_STEM=setup_repair_paths REPORT_DB=$(TOP_FINAL)/6_final.odb REPORT_SDC=$(TOP_FINAL)/6_final.sdc \
+		REPORT_SPEF=$(FLOW_BUILD)/tde_top/$(TOP_FINAL)/6_final.spef REPORT_OUT=$(CHECKS_BUILD)/setup_repair_paths.txt
 	python3 scripts/setup_repair_paths.py $(CHECKS_BUILD)/setup_repair_paths.txt | tee $(CHECKS_BUILD)/setup_repair_paths.rpt
 
 # placed standard cells of both levels and of the chip by class, from the stage DEFs
 .PHONY: cell-counts cell-counts-bad
 cell-counts:
 	python3 scripts/count_cells.py --partition-dir $(FLOW_BUILD)/tde_glcm --top-dir $(FLOW_BUILD)/tde_top \
-		--output $(CHECKS_BUILD)/cell_counts.rst
+		--top-ecos $(TOP_ECOS) --output $(CHECKS_BUILD)/cell_counts.rst
 
 # The stage DEFs linked into a copy, where the partition's floorplan DEF declares one
 # component more than it lists and then the top's clock tree DEF is missing.
 CELL_COUNTS_BAD = $(CHECKS_BUILD)/cell_counts_bad
 cell_counts_source = $(abspath $(FLOW_BUILD))
 cell_counts_bad = ! python3 scripts/count_cells.py --partition-dir $(CELL_COUNTS_BAD)/tde_glcm \
-	--top-dir $(CELL_COUNTS_BAD)/tde_top > $(CELL_COUNTS_BAD)/$(1).log 2>&1
+	--top-dir $(CELL_COUNTS_BAD)/tde_top --top-ecos $(TOP_ECOS) > $(CELL_COUNTS_BAD)/$(1).log 2>&1
 
 cell-counts-bad:
 	rm -rf $(CELL_COUNTS_BAD)
-	mkdir -p $(CELL_COUNTS_BAD)/tde_glcm $(CELL_COUNTS_BAD)/tde_top/eco
+	mkdir -p $(CELL_COUNTS_BAD)/tde_glcm $(addprefix $(CELL_COUNTS_BAD)/tde_top/,$(TOP_ECOS))
 	ln -s $(cell_counts_source)/tde_glcm/*.def $(CELL_COUNTS_BAD)/tde_glcm/
 	ln -s $(cell_counts_source)/tde_top/*.def $(CELL_COUNTS_BAD)/tde_top/
-	ln -s $(cell_counts_source)/tde_top/eco/6_final.def $(CELL_COUNTS_BAD)/tde_top/eco/
+	$(foreach eco,$(TOP_ECOS),ln -s $(cell_counts_source)/tde_top/$(eco)/6_final.def $(CELL_COUNTS_BAD)/tde_top/$(eco)/ &&) true
 	rm $(CELL_COUNTS_BAD)/tde_glcm/2_1_floorplan.def
 	awk '/^COMPONENTS [0-9]+ ;$$/ { $$2 = $$2 + 1 } { print }' $(cell_counts_source)/tde_glcm/2_1_floorplan.def \
 		> $(CELL_COUNTS_BAD)/tde_glcm/2_1_floorplan.def
@@ -116,11 +137,15 @@ cell-counts-bad:
 	grep -q "^cell_counts: missing stage DEF .*/tde_top/4_cts.def$$" $(CELL_COUNTS_BAD)/missing.log
 
 # the test command of the repository, run by CI on every landing
-ci: ci-function ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-function ci-eco ci-flow ci-equivalence ci-early ci-floorplan
 
 ci-function:
 	$(SIGNOFF) run signoff/tde_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/tde_glcm.toml --only lock,design
+
+# the function ECO's bench, coverage and mutants on the patched copy of the sources
+ci-eco: eco-source
+	$(SIGNOFF) run signoff/tde_top_eco.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: global-tde_glcm
 

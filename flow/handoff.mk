@@ -27,15 +27,18 @@ handoff_sram_fast = fast_1p32V_m55C
 handoff_srams_tde_glcm = RM_IHPSG13_2P_512x16_c2_bm_bist
 handoff_srams_tde_top = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# the final layout of each level, the top's after its ECO
+# the final layout of each level, the top's after its last ECO, and the configuration that extracts it
 handoff_layout_tde_glcm = $(HANDOFF_FLOW)/tde_glcm/6_final
-handoff_layout_tde_top = $(HANDOFF_FLOW)/tde_top/eco/6_final
+handoff_layout_tde_top = $(HANDOFF_FLOW)/tde_top/$(TOP_FINAL)/6_final
+handoff_configuration_tde_glcm = tde_glcm
+handoff_configuration_tde_top = $(TOP_SIGNOFF)
 
 # $(1) level, $(2) corner
 handoff_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(handoff_signoff_$(2)).lib \
 	$(foreach macro,$(handoff_srams_$(1)),$(HANDOFF_SRAM)/$(macro)_$(handoff_sram_$(2)).lib) \
 	$(if $(filter tde_top,$(1)),$(HANDOFF_FLOW)/tde_glcm/tde_glcm_$(2).lib)
 handoff_spef = $(HANDOFF)/$(1)/$(1)_$(2).spef
+handoff_parasitics = $(HANDOFF_SIGNOFF)/$(handoff_configuration_$(1))/parasitics/$(handoff_signoff_$(2)).spef
 handoff_sdc = $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
 
 # files of the hand-off
@@ -51,7 +54,7 @@ HANDOFF_IR_REPORTS_tde_glcm ?= $(foreach report,$(HANDOFF_IR_REPORTS),$(if $(fin
 HANDOFF_IR_REPORTS_tde_top ?= $(filter-out $(HANDOFF_IR_REPORTS_tde_glcm),$(HANDOFF_IR_REPORTS))
 
 .PHONY: handoff-files handoff-manifest
-handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+handoff-files: $(TOP_FINAL_TARGET) $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 # layout, netlist and sign-off's parasitics of each level
 # Sign-off's extraction is run on its own where its files are missing or older than the
@@ -66,14 +69,14 @@ $(HANDOFF)/$(1)/$(1).v: $(handoff_layout_$(1)).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_signoff_$(corner)).spef) &: \
-		$(handoff_layout_$(1)).def
-	cd $(HANDOFF_PROJECT) && $(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(HANDOFF_SIGNOFF)/$(1)
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_parasitics,$(1),$(corner))) &: $(handoff_layout_$(1)).def
+	cd $(HANDOFF_PROJECT) && $(SIGNOFF) run signoff/$(handoff_configuration_$(1)).toml --only parasitics \
+		--out $(HANDOFF_SIGNOFF)/$(handoff_configuration_$(1))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 define handoff_level_corner
-$(call handoff_spef,$(1),$(2)): $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_signoff_$(2)).spef
+$(call handoff_spef,$(1),$(2)): $(call handoff_parasitics,$(1),$(2))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef

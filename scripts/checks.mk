@@ -35,8 +35,9 @@ checks_lefs = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13
 	$(if $(filter tde_top,$(1)),$(CHECKS_GLCM_VIEWS)/tde_glcm.lef)
 
 # layouts: the stage written last, with the extracted parasitics once routed and
-# estimated ones before, and the top's ECO output where it exists
-checks_newest = $(firstword $(shell ls -t $(addprefix $(CHECKS_FLOW)/$(1)/,eco/6_final.def 6_final.def 5_route.def 4_cts.def 3_place.def) 2> /dev/null))
+# estimated ones before, and the top's final layout where it exists
+checks_newest = $(firstword $(shell ls -t $(addprefix $(CHECKS_FLOW)/$(1)/,$(TOP_FINAL)/6_final.def 6_final.def 5_route.def 4_cts.def \
+	3_place.def) 2> /dev/null))
 GLCM_CHECK_DEF ?= $(call checks_newest,tde_glcm)
 TOP_CHECK_DEF ?= $(call checks_newest,tde_top)
 GLCM_CHECK_SPEF ?= $(if $(filter %/6_final.def,$(GLCM_CHECK_DEF)),$(GLCM_CHECK_DEF:.def=.spef))
@@ -154,7 +155,7 @@ check-via-names-bad:
 # the partition's abstract leaves out its fill, so neither level's DRC sees the top's straps
 # against a partition's own fill. The python needs the klayout module.
 CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-CHECKS_TOP_GDS ?= $(CHECKS_FLOW)/tde_top/eco/6_1_merged.gds
+CHECKS_TOP_GDS ?= $(CHECKS_FLOW)/tde_top/$(TOP_FINAL)/6_1_merged.gds
 .PHONY: check-fill-spacing check-fill-spacing-bad
 check-fill-spacing:
 	$(CHECKS_KLAYOUT_PYTHON) $(CHECKS_SCRIPTS)/check_fill_spacing.py $(CHECKS_TOP_GDS)
@@ -230,9 +231,9 @@ check-ir-shift-bad:
 # each, as many as CHECKS_THREADS allows and at most four. Run flat-netlists before a
 # single session such as flat-timing-shift-fast.
 FLAT_GLCM_DEF ?= $(CHECKS_FLOW)/tde_glcm/6_final.def
-FLAT_TOP_DEF ?= $(CHECKS_FLOW)/tde_top/eco/6_final.def
+FLAT_TOP_DEF ?= $(CHECKS_FLOW)/tde_top/$(TOP_FINAL)/6_final.def
 FLAT_GLCM_PARASITICS ?= $(CHECKS_PROJECT)/build/signoff/tde_glcm/parasitics
-FLAT_TOP_PARASITICS ?= $(CHECKS_PROJECT)/build/signoff/tde_top/parasitics
+FLAT_TOP_PARASITICS ?= $(CHECKS_PROJECT)/build/signoff/$(TOP_SIGNOFF)/parasitics
 FLAT_GLCM_SPEF_slow ?= $(FLAT_GLCM_PARASITICS)/slow_1p08V_125C.spef
 FLAT_GLCM_SPEF_fast ?= $(FLAT_GLCM_PARASITICS)/fast_1p32V_m40C.spef
 FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_PARASITICS)/slow_1p08V_125C.spef

@@ -19,7 +19,7 @@ STAGES = [
     ("5_route.def", "5_route", "detailed route"),
     ("6_final.def", "6_final", "final"),
 ]
-ECO_STAGE = ("eco/6_final.def", "eco", "ECO")
+ECO_LABEL = "ECO"
 
 CLASSES = [
     ("logic", "logic from synthesis",
@@ -34,7 +34,7 @@ CLASSES = [
      "names fanout*, load_slew*, max_cap*, max_length*, wire*, and rebuffer* added at 3_3 or 3_4"),
     ("setup", "setup repair", "names rebuffer*, split*, clone* and remap* added at any other stage"),
     ("hold", "hold cells", "names hold*"),
-    ("eco", "ECO cells", "first in the ECO's layout, whatever their name"),
+    ("eco", "ECO cells", "first in an ECO's layout, whatever their name"),
     ("spares", "spares", "names spare_*, whatever their master"),
     ("other", "other", "none of the rules above"),
 ]
@@ -125,10 +125,10 @@ def read_components(path):
     return components
 
 
-def classify(name, master, added_at):
+def classify(name, master, added_at, ecos):
     if name.startswith("spare_"):
         return "spares"
-    if added_at == "eco":
+    if added_at in ecos:
         return "eco"
     if FLOP.match(master):
         return "flops"
@@ -165,6 +165,7 @@ class Level:
         self.blocks = blocks
         self.rows = []
         self.added_at = {}
+        self.ecos = {short for path, short, label in stages if label == ECO_LABEL}
         previous = None
         for path, short, label in stages:
             cells, physical, macros = self.split(path, read_components(path))
@@ -178,11 +179,11 @@ class Level:
                 removed = {cell: previous[cell] for cell in previous.keys() - cells.keys()}
                 remastered = sum(1 for cell in cells.keys() & previous.keys() if cells[cell] != previous[cell])
             removed_classes = collections.Counter(
-                classify(cell, master, self.added_at.pop(cell)) for cell, master in removed.items())
+                classify(cell, master, self.added_at.pop(cell), self.ecos) for cell, master in removed.items())
             removed_logic = [master for cell, master in removed.items() if cell in self.synthesized]
             for cell in added:
                 self.added_at[cell] = short
-            added_classes = collections.Counter(classify(cell, master, short) for cell, master in added.items())
+            added_classes = collections.Counter(classify(cell, master, short, self.ecos) for cell, master in added.items())
             self.rows.append({
                 "stage": f"{short} {label}", "cells": len(cells), "added": len(added), "removed": len(removed),
                 "spares": sum(1 for cell in cells if cell.startswith("spare_")),
@@ -218,7 +219,7 @@ class Level:
     def classes(self):
         members = {key: [] for key, title, rule in CLASSES}
         for cell, master in self.final.items():
-            members[classify(cell, master, self.added_at[cell])].append(cell)
+            members[classify(cell, master, self.added_at[cell], self.ecos)].append(cell)
         return members
 
     def stage_counts(self, cells):
@@ -226,12 +227,15 @@ class Level:
         return "; ".join(f"{short} {self.labels[short]} {counts[short]:,}" for short in self.order if counts[short])
 
 
-def level_stages(folder, final, eco):
+def level_stages(folder, final, ecos=()):
+    """The flow's stages, then each ECO folder's final layout in the order the ECOs were made.
+    A final layout named apart takes the place of the last ECO's, or follows the flow as an ECO."""
     stages = [(os.path.join(folder, file), short, label) for file, short, label in STAGES]
-    if final is None:
-        final = os.path.join(folder, ECO_STAGE[0] if eco else "6_final.def")
-    if os.path.abspath(final) != os.path.abspath(stages[-1][0]):
-        stages.append((final, ECO_STAGE[1], ECO_STAGE[2]))
+    stages += [(os.path.join(folder, eco, "6_final.def"), eco, ECO_LABEL) for eco in ecos]
+    if final is not None and os.path.abspath(final) != os.path.abspath(stages[-1][0]):
+        if ecos:
+            stages.pop()
+        stages.append((final, ecos[-1] if ecos else "eco", ECO_LABEL))
     return stages
 
 
@@ -367,15 +371,17 @@ def main():
     parser.add_argument("--partition-dir", required=True, help="the partition's level folder of stage DEFs")
     parser.add_argument("--top-dir", required=True, help="the top's level folder of stage DEFs")
     parser.add_argument("--partition", help="the partition's final layout, by default its 6_final.def")
-    parser.add_argument("--top", help="the top's final layout, by default its eco/6_final.def")
+    parser.add_argument("--top", help="the top's final layout, by default the 6_final.def of the last of --top-ecos")
+    parser.add_argument("--top-ecos", nargs="+", default=["eco"], metavar="FOLDER",
+                        help="the top's ECO folders under --top-dir, in the order the ECOs were made")
     parser.add_argument("--partition-name", default="tde_glcm")
     parser.add_argument("--estimate", type=int, default=73000, help="the specification's estimate of the chip's cells")
     parser.add_argument("--lef", default=os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
     parser.add_argument("--output", help="also write the tables to this reStructuredText file")
     args = parser.parse_args()
 
-    partition_stages = level_stages(args.partition_dir, args.partition, eco=False)
-    top_stages = level_stages(args.top_dir, args.top, eco=True)
+    partition_stages = level_stages(args.partition_dir, args.partition)
+    top_stages = level_stages(args.top_dir, args.top, args.top_ecos)
     missing = [path for path, short, label in partition_stages + top_stages if not os.path.isfile(path)]
     if missing:
         fail("missing stage DEF " + ", ".join(missing))

@@ -6,16 +6,16 @@ POWER_BUILD = $(CHECKS_BUILD)/$(POWER_FOLDER)
 POWER_TABLE = $(POWER_BUILD)/power_runs.tsv
 POWER_SIGNOFF ?= $(POWER_PROJECT)/build/signoff
 POWER_GLCM_NETLIST ?= $(CHECKS_FLOW)/tde_glcm/6_final.v
-POWER_TOP_NETLIST ?= $(CHECKS_FLOW)/tde_top/eco/6_final.v
+POWER_TOP_NETLIST ?= $(CHECKS_FLOW)/tde_top/$(TOP_FINAL)/6_final.v
 POWER_GLCM_SPEF ?= $(POWER_SIGNOFF)/tde_glcm/parasitics/$(stdcell_corner_typ).spef
-POWER_TOP_SPEF ?= $(POWER_SIGNOFF)/tde_top/parasitics/$(stdcell_corner_typ).spef
+POWER_TOP_SPEF ?= $(POWER_SIGNOFF)/$(TOP_SIGNOFF)/parasitics/$(stdcell_corner_typ).spef
 POWER_INSTANCES ?= u_glcm0 u_glcm1 u_glcm2 u_glcm3
 POWER_ANNOTATED_PCT ?= 95
 POWER_RUNS ?= workload hazards capture bist
 
-# the bench as the design description lists it, and the window monitor beside it
+# the bench as the final top's design description lists it, and the window monitor beside it
 power_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' \
-	$(POWER_PROJECT)/designs/tde_top.json $(1))
+	$(POWER_PROJECT)/$(TOP_DESIGN) $(1))
 POWER_BENCH := $(addprefix $(POWER_PROJECT)/,$(call power_bench,files))
 POWER_PLUSARGS := $(call power_bench,plusargs)
 POWER_GLCM_SIM ?= $(POWER_GLCM_NETLIST)

@@ -59,6 +59,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--partition-dir", required=True)
     parser.add_argument("--top-dir", required=True)
+    parser.add_argument("--top-ecos", nargs="+", default=["eco"], metavar="FOLDER",
+                        help="the top's ECO folders under --top-dir, in the order the ECOs were made")
     parser.add_argument("--partition-power", required=True, help="power/instances.tsv of the partition's run")
     parser.add_argument("--top-power", required=True, help="power/instances.tsv of the top's run")
     parser.add_argument("--lef", default=os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
@@ -67,9 +69,8 @@ def main():
         if not os.path.isfile(path):
             fail(f"missing {path}")
     sizes = count_cells.read_sizes(args.lef)
-    partition = count_cells.Level("tde_glcm", count_cells.level_stages(args.partition_dir, None, eco=False),
-                                  sizes, set())
-    top = count_cells.Level("tde_top", count_cells.level_stages(args.top_dir, None, eco=True), sizes, {"tde_glcm"})
+    partition = count_cells.Level("tde_glcm", count_cells.level_stages(args.partition_dir, None), sizes, set())
+    top = count_cells.Level("tde_top", count_cells.level_stages(args.top_dir, None, args.top_ecos), sizes, {"tde_glcm"})
     titles = {key: title for key, title, rule in count_cells.CLASSES}
     for level, table in ((partition, args.partition_power), (top, args.top_power)):
         sums = level_power(level, table)

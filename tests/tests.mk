@@ -5,7 +5,8 @@ FAULT_PARTITIONS ?= 0 1 2 3
 
 FAULT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FAULT_SRAM := $(FAULT_KIT)/sg13g2_sram/verilog
-FAULT_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tde_top.json)
+# the final top's sources, as the design description of its configuration lists them
+FAULT_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 
 # the stuck-bit model stands in for the kit's 512x16 two-port macro
 FAULT_MODELS := $(FAULT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(FAULT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \

@@ -70,7 +70,7 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the partition's flow through global placement with its stop checks, an equivalence proof of the placed partition against its RTL, the early sign-off check of both levels, and the floorplan and scan check. `.ci/run` installs what it uses and calls it.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks of the release 1.2 function change on its patched copy of the sources, the partition's flow through global placement with its stop checks, an equivalence proof of the placed partition against its RTL, the early sign-off check of both levels, and the floorplan and scan check. `.ci/run` installs what it uses and calls it.
 
 Other targets:
 
@@ -79,8 +79,8 @@ Other targets:
 | `make synth-glcm synth-top` | synthesis of each level |
 | `make place-glcm abstract-glcm place-top` | floorplan and placement of each level, and the partition's views |
 | `make gds-glcm abstract-glcm gds-top eco-top` | both levels to GDS, the partition's views, and the top's ECO on sign-off's parasitics |
-| `make handoff` | all of the above, with the GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in `build/handoff/` |
-| `make signoff` | both levels to GDS, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run |
+| `make handoff` | all of the above and the top's function ECO, with the GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in `build/handoff/` |
+| `make signoff` | both levels to GDS, the base check and the top's function ECO, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run |
 | `make correlate` | the flow's final timing of each level against sign-off's, endpoint by endpoint |
 | `make power-runs` | the power of each testbench run on the final netlists |
 | `make cell-counts` | placed standard cells of both levels and of the chip by class, against the synthesized netlist, with the stage that adds each class; `make cell-counts-bad` shows it failing |
@@ -90,5 +90,7 @@ Other targets:
 | `make checks` | the own checks of clocks, hold buffers, channels, IR, flat timing, the via names that both layouts share and the fill spacing of the merged top; `make checks-bad` shows each failing on a bad input |
 | `make scan-shift reset-xcheck` | scan shift simulation through every chain, four-state reset check |
 | `make bench` | the testbench through the sign-off command |
+
+The top's own checks, its hand-off and the release run read the top's final layout from the folder under `build/flow/tde_top` that `TOP_FINAL` names. It is `eco_function` by default, the function change of release 1.2 with its configuration `signoff/tde_top_eco.toml`, and `TOP_FINAL=eco` reads release 1.1's top with `signoff/tde_top.toml`.
 
 Build output goes to `build/`, which may be a link to a larger disk.
