@@ -28,7 +28,7 @@ SIM_MACRO_VIEWS := $(foreach macro,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P
 SIM_MACROS := $(SIM_MACRO_VIEWS) $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-shift scan-shift-glcm scan-shift-top scan-shift-bad reset-xcheck reset-xcheck-netlist reset-xcheck-bad sim-checks
+.PHONY: scan-shift scan-shift-glcm scan-shift-top scan-shift-bad scan-shift-spare-bad reset-xcheck reset-xcheck-netlist reset-xcheck-bad sim-checks
 
 sim-checks: scan-shift reset-xcheck reset-xcheck-netlist
 
@@ -50,7 +50,7 @@ define scan_shift
 	start=$$(date +%s); \
 	cd $(SIM_BUILD)/$(1) && $(POPPY_SIM) $(4) -sdf scan_shift_tb.dut=clock_to_q.sdf --top scan_shift_tb \
 		$(SIM_PROJECT)/tests/scan/scan_shift_tb.sv scan_design.sv $(abspath $(2)) $(SIM_CELLS) $(SIM_MACROS) > sim.log 2>&1 || status=1; \
-	grep -E "^(MISMATCH|FAIL|PASS|chains|group)" sim.log; \
+	grep -E "^(MISMATCH|FAIL|PASS|chains|group|spare_flop)" sim.log; \
 	grep -q "^PASS scan shift" sim.log || status=1; \
 	echo "scan shift simulation: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -76,6 +76,17 @@ scan-shift-bad: $(SIM_GLCM_NETLIST)
 	grep -q "^MISMATCH chain 2 " $(SIM_BUILD)/scan_bad/sim.log
 	grep -q "^MISMATCH chain 5 " $(SIM_BUILD)/scan_bad/sim.log
 	@echo "scan shift rejects the crossed chains"
+
+# the top's netlist with the scan enables of its spare flops tied high, so that they shift
+# on the capture pulse, which the simulation must reject
+scan-shift-spare-bad: $(SIM_TOP_NETLIST) $(SIM_GLCM_NETLIST)
+	mkdir -p $(SIM_BUILD)/scan_spare_bad_input
+	perl -0pe 's/(sg13g2_sdfrbpq_\d spare_flop_\d+_0 \((?:[^;]*?))\.SCE\([^)]*\)/$${1}.SCE(1'"'"'b1)/g' \
+		$(SIM_TOP_NETLIST) > $(SIM_BUILD)/scan_spare_bad_input/tde_top.v
+	test $$(grep -c "SCE(1'b1)" $(SIM_BUILD)/scan_spare_bad_input/tde_top.v) -eq 8
+	! $(MAKE) --no-print-directory scan-shift-top SIM_TOP_NETLIST=$(SIM_BUILD)/scan_spare_bad_input/tde_top.v
+	grep -q "^FAIL spare_flop_" $(SIM_BUILD)/scan_top/sim.log
+	@echo "scan shift rejects spare flops that do not capture"
 
 # Four-state reset check from an unknown start, on the RTL or on the netlists.
 # $(1) run folder, $(2) design files, $(3) simulation options
