@@ -70,9 +70,9 @@ endif
 	-$(MAKE) -k correlate power-runs
 	$(call stage_time,own checks)
 	-$(MAKE) -k checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
-		check-handoff-sdc check-model-top check-model-glcm cell-counts buffer-removal-bad
+		check-handoff-sdc check-model-top check-model-glcm cell-counts buffer-removal-bad check-spare-chains-bad
 	$(call stage_time,simulations)
-	-$(MAKE) -k scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS) $(FINAL_RTL)
+	-$(MAKE) -k scan-shift-spare-bad scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS) $(FINAL_RTL)
 	-$(MAKE) handoff-manifest
 	$(call stage_time,end)
 

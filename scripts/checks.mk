@@ -373,3 +373,39 @@ check-ir-flat-shift-bad:
 	grep -q "^MISS ir: VDD drops .* flat in shift" $(FLAT_IR_BUILD)/flat_shift_bad.log
 	grep -q "^MISS ir: VSS drops .* flat in shift" $(FLAT_IR_BUILD)/flat_shift_bad.log
 	grep -q "^result: failed" $(FLAT_IR_BUILD)/flat_shift_bad.rpt
+
+# The top's spare flip-flops stay on the chains and at the places that they hold in release
+# 1.1's top: both netlists are traced and the spares' places compared. The bad case swaps the
+# scan inputs of two spares in a copy of the final netlist, which the comparison must reject.
+SPARE_CHAINS_BUILD = $(CHECKS_BUILD)/spare_chains
+SPARE_CHAINS_BASE ?= $(CHECKS_FLOW)/tde_top/eco/6_final.v
+SPARE_CHAINS_FINAL ?= $(CHECKS_FLOW)/tde_top/$(TOP_FINAL)/6_final.v
+# $(1) folder, $(2) top netlist
+spare_chains_trace = python3 $(CHECKS_SCRIPTS)/scan_chains.py --netlist $(2) --netlist $(CHECKS_FLOW)/tde_glcm/6_final.v \
+	$(addprefix --cells ,$(SIM_CELL_MODELS) $(SIM_MACRO_VIEWS)) --top tde_top --partition tde_glcm --non-scan 'u_clkctl.*' \
+	$(SCAN_TOP_GATES) --out $(SPARE_CHAINS_BUILD)/$(1) > $(SPARE_CHAINS_BUILD)/$(1).log; \
+	grep " spare_flop_" $(SPARE_CHAINS_BUILD)/$(1)/chain_order.txt > $(SPARE_CHAINS_BUILD)/$(1)/spares.txt
+spare_chains_compare = ( test $$(wc -l < $(SPARE_CHAINS_BUILD)/base/spares.txt) -eq 8 \
+	&& diff $(SPARE_CHAINS_BUILD)/base/spares.txt $(SPARE_CHAINS_BUILD)/$(1)/spares.txt )
+
+.PHONY: check-spare-chains check-spare-chains-bad
+check-spare-chains:
+	rm -rf $(SPARE_CHAINS_BUILD)
+	mkdir -p $(SPARE_CHAINS_BUILD)
+	$(call spare_chains_trace,base,$(SPARE_CHAINS_BASE))
+	$(call spare_chains_trace,final,$(SPARE_CHAINS_FINAL))
+	cat $(SPARE_CHAINS_BUILD)/final/spares.txt
+	$(call spare_chains_compare,final)
+	@echo "spare flops on their chains at their places"
+
+check-spare-chains-bad: check-spare-chains
+	first=$$(perl -0ne 'print $$1 if /spare_flop_1_0 \([^;]*?\.SCD\(([^)]*)\)/' $(SPARE_CHAINS_FINAL)); \
+	second=$$(perl -0ne 'print $$1 if /spare_flop_2_0 \([^;]*?\.SCD\(([^)]*)\)/' $(SPARE_CHAINS_FINAL)); \
+	test -n "$$first" && test -n "$$second" && \
+	FIRST="$$first" SECOND="$$second" perl -0pe \
+		's/(spare_flop_1_0 \([^;]*?\.SCD\()[^)]*\)/$${1}$$ENV{SECOND})/; s/(spare_flop_2_0 \([^;]*?\.SCD\()[^)]*\)/$${1}$$ENV{FIRST})/' \
+		$(SPARE_CHAINS_FINAL) > $(SPARE_CHAINS_BUILD)/swapped.v
+	! cmp -s $(SPARE_CHAINS_FINAL) $(SPARE_CHAINS_BUILD)/swapped.v
+	$(call spare_chains_trace,swapped,$(SPARE_CHAINS_BUILD)/swapped.v) || true
+	! $(call spare_chains_compare,swapped)
+	@echo "the comparison rejects swapped spare flops"

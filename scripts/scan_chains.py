@@ -450,6 +450,12 @@ def write_outputs(options, groups, chains, probes):
             ends = f"{flops[0][0]} / {flops[-1][0]}" if flops else "-"
             table.write(f"{chain['port']:5} {groups[chain['group']]:9} {len(flops):6} {chain['invert']:6} {ends}\n")
 
+    # every flop by chain and place from scan_in, for comparing two layouts' chains
+    with open(out / "chain_order.txt", "w") as order:
+        for chain in chains:
+            for place, flop in enumerate(chain["flops"]):
+                order.write(f"{chain['port']} {place} {flop[0]}\n")
+
     # design facts for the testbench; generated, not edited
     def array(values):
         return "'{" + ", ".join(str(value) for value in values) + "}"

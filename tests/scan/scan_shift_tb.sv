@@ -156,6 +156,44 @@ module scan_shift_tb;
     end
   end
 
+`ifdef SCAN_TOP
+  // The top's spare flip-flops, six of which hold the test patch saturation flag from
+  // release 1.2 on, must also take their data input on the capture pulse.
+  localparam int SPARES = 8;
+  wire [SPARES-1:0] spare_clock = {dut.spare_flop_7_0.CLK, dut.spare_flop_6_0.CLK, dut.spare_flop_5_0.CLK,
+                                   dut.spare_flop_4_0.CLK, dut.spare_flop_3_0.CLK, dut.spare_flop_2_0.CLK,
+                                   dut.spare_flop_1_0.CLK, dut.spare_flop_0_0.CLK};
+  wire [SPARES-1:0] spare_data = {dut.spare_flop_7_0.D, dut.spare_flop_6_0.D, dut.spare_flop_5_0.D,
+                                  dut.spare_flop_4_0.D, dut.spare_flop_3_0.D, dut.spare_flop_2_0.D,
+                                  dut.spare_flop_1_0.D, dut.spare_flop_0_0.D};
+  wire [SPARES-1:0] spare_out = {dut.spare_flop_7_0.Q, dut.spare_flop_6_0.Q, dut.spare_flop_5_0.Q,
+                                 dut.spare_flop_4_0.Q, dut.spare_flop_3_0.Q, dut.spare_flop_2_0.Q,
+                                 dut.spare_flop_1_0.Q, dut.spare_flop_0_0.Q};
+  int spare_captures [SPARES];
+  int spare_errors [SPARES];
+  bit spare_value [SPARES];
+
+  for (genvar spare = 0; spare < SPARES; spare++) begin : g_spare
+    initial begin
+      spare_captures[spare] = 0;
+      spare_errors[spare] = 0;
+    end
+
+    always @(posedge spare_clock[spare]) begin
+      if (!scan_en) begin
+        logic expected;
+        expected = spare_data[spare];
+        #2;
+        spare_captures[spare]++;
+        spare_value[spare] = expected;
+        if (spare_out[spare] !== expected) begin
+          spare_errors[spare]++;
+        end
+      end
+    end
+  end
+`endif
+
   // patterns, one generator a chain
   bit [31:0] state [CHAINS];
   bit        pending [CHAINS][$];
@@ -328,6 +366,18 @@ module scan_shift_tb;
         $display("FAIL group %0d did not capture", group);
       end
     end
+
+`ifdef SCAN_TOP
+    // each spare flop captured its data input once
+    for (int spare = 0; spare < SPARES; spare++) begin
+      $display("spare_flop_%0d_0: %0d captures, data %0b", spare, spare_captures[spare], spare_value[spare]);
+      if (spare_captures[spare] != 1 || spare_errors[spare] > 0) begin
+        failures++;
+        $display("FAIL spare_flop_%0d_0: %0d captures, %0d of them not its data input", spare, spare_captures[spare],
+                 spare_errors[spare]);
+      end
+    end
+`endif
 
     if (failures == 0) begin
       $display("PASS scan shift: %0d chains, %0d frames, %0d clock pins in %0d groups", CHAINS, frames_counted,
