@@ -37,3 +37,10 @@ eco-function-top: $(FLOW_BUILD)/tde_top/stamps/eco_function.done
 eco-function-picture-top: $(FLOW_BUILD)/tde_top/stamps/eco_function.done
 	cd $(ECO_FUNCTION_DIR) && QT_QPA_PLATFORM=offscreen DEF=6_final.def LEFS="$(LEFS_tde_top)" IMAGE=tde_top_eco_function.png \
 		$(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/scripts/picture.tcl > logs/picture.log
+
+# the band with the wires of the change alone
+.PHONY: eco-function-wires-picture-top
+eco-function-wires-picture-top: $(FLOW_BUILD)/tde_top/stamps/eco_function.done
+	cd $(ECO_FUNCTION_DIR) && QT_QPA_PLATFORM=offscreen DEF=6_final.def LEFS="$(LEFS_tde_top)" \
+		ECO_CHANGES=reports/eco_changes.rpt AREA="0 0 3880 470" IMAGE=tde_top_eco_function_wires.png \
+		$(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/scripts/eco_picture.tcl > logs/wires_picture.log
