@@ -117,3 +117,43 @@ The plan of release 1.1 (recovery of area and power, spare cells for metal-only 
      - Spare cells counted apart from the function read as cells that serve no function, or as logic added to reach a size.
      - Spares are no part of the RTL or of the synthesized netlist. The layout adds them as the provision for a later fix in metal only, sized from such a fix and never from an area or utilization figure, named spare_*, and shown on a line of their own in the cell counts, the utilization and the planned size.
      - ``make cell-counts``; sign-off's equivalence check of the final netlists against the RTL
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (the test patch saturation flag, format version 0x02 and revision 0x02, as an ECO of the top on release 1.1's spare cells) was reviewed before the work started, by reading it against the requirements and release 1.1's documents, RTL, spare, scan and ECO scripts, sign-off configuration and run records. No requirement was eased. The findings ER-1 to ER-5 and their fixes are below, each with the test or run that covers it. Each of those tests and runs is part of ``make signoff`` or of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ER-1
+     - high
+     - Release 1.1's top is the database after its own ECO (one hold buffer added, 40 fill and decap cells cleared, two nets rerouted). A change built on the routed database before that ECO differs from release 1.1's masks in 41 cells, and one built after it but compared with the routed database fails the frozen base-layer check. With no digest of either DEF committed, a clean run cannot show the equality.
+     - The change starts from the final top after release 1.1's ECO (``eco/6_final``), and so does the frozen table. Digests of R17's final DEFs of both levels are committed in ``eco/base.sha256``, and every build compares its rebuilt base with them before the change.
+     - ``make eco-base-check`` (and ``make eco-base-check-bad``, which shows it failing on a changed DEF byte and a moved GDS point); sign-off's frozen check of ``signoff/tde_top_eco.toml``
+   * - ER-2
+     - high
+     - Editing rtl/ in place makes ``make signoff`` synthesize and place a new top, which is not release 1.1's base, so the frozen check fails on nearly every cell's place, and the specification's rule for an ECO is broken.
+     - rtl/ and the flow's scripts stay at release 1.1. The RTL, model, testbench, cases and interface changes are patches in eco/, which make applies to a copy in ``build/eco/src``. The change has its own configuration, which includes the same locked limits and holds ``[frozen]`` and its own design description.
+     - ``signoff lock``; ``signoff run signoff/tde_top_eco.toml --only lock,design,bench,coverage,mutants`` on the patched copy in CI (``make ci-eco``)
+   * - ER-3
+     - high
+     - Per-slot flags written beside TAG and QOFFSET at the west end and read through the descriptor's slot select at the east make a path from the east to a spare multiplexer at the west and back to `desc_data[35]`, about 6.5 mm in one 8.333 ns cycle, which drive-1 spares cannot carry.
+     - The flags of both slots cross the band register to register on spare flip-flops, and the slot is selected at the east, next to the descriptor unit, into a register of its own. No path goes out and back in one cycle. The assertion ``saturated_settled`` holds that the selected flag equals its source whenever word 0 is taken.
+     - sign-off timing of ``signoff/tde_top_eco.toml``; the mapping table of run R18; bench ``saturation`` (back-to-back pairs with `desc_ready` held low across the next pair's stream); the fault ``eco_flag_from_other_slot``
+   * - ER-4
+     - high
+     - Spare clusters estimated by hand from the placement rule lie up to 880 um apart, and a drive-1 spare reaches the 1.0 ns slew limit at about 0.15 pF, so some hops between clusters cannot be mended by wiring.
+     - The spare sites were read from the final DEF and each hop's load tabulated before the RTL patch was written. The saturation decode found no spare within the drive of the quantizer's gates, so the change became an all-layer ECO on the same database with three new cells in sites of decap and fill cells and no existing cell moved or resized. Run R18 gives the spare mix and placement that the next base release needs.
+     - the hop tables of run R18 (``scripts/eco_hops.py``); sign-off's electrical and slack checks of ``signoff/tde_top_eco.toml``
+   * - ER-5
+     - medium
+     - The GDS writer stamps the build time in its library and structure records, so a rebuilt partition GDS never equals R17's byte for byte, and R17's GDS is not committed.
+     - The partition's routed DEF is compared by its committed digest, and its GDS by a digest with the date fields of every library and structure record set to zero.
+     - ``make eco-base-check`` and ``make eco-base-check-bad`` (a GDS with changed dates alone passes)

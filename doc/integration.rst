@@ -1,7 +1,7 @@
 Garrya-TDE integration notes
 ============================
 
-Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,866 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.1 is built and signed off by run R17 from commit f1c95b2. It has the RTL of release 1.0 (run R11, commit 98621bc), fewer cells and less power, and spare cells for a later fix in metal only. The top's GDS of release 1.0 and of the release 1.1 candidate (run R14, commit e11f054), with the partitions merged in, breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where the partitions' TopMetal2 fill touches the top's straps, which the sign-off runs do not see; release 1.1 mends it (see the density notes below and the run record of R17). The figures below are release 1.1's, with release 1.0's beside them. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
+Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,866 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.1 is built and signed off by run R17 from commit f1c95b2. It has the RTL of release 1.0 (run R11, commit 98621bc), fewer cells and less power, and spare cells for a later fix in metal only. The top's GDS of release 1.0 and of the release 1.1 candidate (run R14, commit e11f054), with the partitions merged in, breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where the partitions' TopMetal2 fill touches the top's straps, which the sign-off runs do not see; release 1.1 mends it (see the density notes below and the run record of R17). Release 1.2 adds the test patch saturation flag TEST_SAT in descriptor word 0, the format version 0x02 and revision 0x02 in ID, as an ECO of release 1.1's top on the same database (run R18, see the Garrya-TDE plan on function changes after release). It has been signed off in the working build area but not yet built by a release run, so the figures below are release 1.1's, with release 1.0's beside them, and the interface document of the repository is release 1.1's; release 1.2's is that document as ``eco/test.patch`` changes it, which ``make eco-source`` writes to ``build/eco/src/doc/interface.rst``. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +537,8 @@ Spare cells
 Each level holds 80 spare cells for a later fix of the function in metal only: eight clusters of seven gates (a two-input NAND, a two-input NOR, two inverters, a buffer, an AND-OR `sg13g2_a21o_1` and a two-input multiplexer) with a tie-low cell each, and one spare scan flip-flop `sg13g2_sdfrbpq_1` on each of the level's eight chains with a tie-low cell on its data input. The chip holds 400, the partition's in each of the four copies. The plan gives how their number and mix follow from the size of such a fix.
 
 The gate clusters are spread over the rows, clear of the macros, with their inputs on their cluster's tie cell and their outputs open. A fix reconnects the inputs it uses from the tie net to its signals and takes the outputs it needs. The spare flip-flops are on their shift group's clock and their level's reset, stand on the scan chains at the middle of their chain's strip, and shift with the chains, so that each chain is one flip-flop longer than its functional registers. A fix that uses one reconnects its data input and its output, and leaves its scan connections as they are. All spare cells are named spare_*, and they appear in the netlists, DEF and GDS of the hand-off like any other cell. The gates' outputs drive nothing and each flip-flop's output drives only the next scan input, so the spares change no function, and their power is the gates' leakage and the flip-flops' clock load.
+
+Release 1.2's change of the top uses 18 of the top's spare gates (in clusters 0, 3, 4, 6 and 7) and the spare flip-flops of chains 0, 1, 2, 3, 4 and 6, and adds three cells where no spare reached. 38 gates, all of clusters 1, 2 and 5 among them, and the flip-flops of chains 5 and 7 remain, with every spare of the partition. The spare flip-flops that the change uses keep their places on their chains.
 
 Memory BIST
 -----------
