@@ -27,3 +27,18 @@ tde_top,setup_slack_ns,0.58995
 tde_top,synth_cells,14169
 tde_top,timed_endpoints,37453
 tde_top,wire_length_um,2.22122e+06
+tde_top_eco,bench_pair_cycles,3118
+tde_top_eco,cell_area_um2,321651
+tde_top_eco,core_area_um2,1.59447e+06
+tde_top_eco,die_area_um2,7.23977e+06
+tde_top_eco,excepted_endpoints,13120
+tde_top_eco,exceptions,35
+tde_top_eco,hold_slack_ns,0.052494
+tde_top_eco,max_delays_ns,8.333
+tde_top_eco,multicycles,11
+tde_top_eco,period_ns,8.333
+tde_top_eco,power_mw,76.3576
+tde_top_eco,setup_slack_ns,0.414248
+tde_top_eco,synth_cells,14232
+tde_top_eco,timed_endpoints,37477
+tde_top_eco,wire_length_um,2.23193e+06
