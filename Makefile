@@ -70,7 +70,8 @@ endif
 	-$(MAKE) -k correlate power-runs
 	$(call stage_time,own checks)
 	-$(MAKE) -k checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
-		check-handoff-sdc check-model-top check-model-glcm cell-counts buffer-removal-bad check-spare-chains-bad
+		check-handoff-sdc check-model-top check-model-glcm cell-counts buffer-removal-bad check-spare-chains-bad \
+		eco-base-check-bad eco-cases-check-bad
 	$(call stage_time,simulations)
 	-$(MAKE) -k scan-shift-spare-bad scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS) $(FINAL_RTL)
 	-$(MAKE) handoff-manifest
@@ -144,8 +145,10 @@ ci-function:
 	$(SIGNOFF) run signoff/tde_glcm.toml --only lock,design
 
 # the function ECO's bench, coverage and mutants on the patched copy of the sources
+# the ECO's checks on the patched copy, and its cases against the patched model
 ci-eco: eco-source
 	$(SIGNOFF) run signoff/tde_top_eco.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-cases-check eco-cases-check-bad
 
 ci-flow: global-tde_glcm
 
