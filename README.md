@@ -8,7 +8,9 @@ Garrya-TDE is the defect patch texture and gradient descriptor engine of a wafer
 
 **Status: release 1.1 gives SIGNOFF PASS at both levels, every own check passes, and it misses one aim, the chip's placed cells of about 90,000.** Release 1.1 is commit f1c95b2, built from a clean checkout on an empty build area by one `make signoff` (run R17, [runs/r17_release.rst](runs/r17_release.rst)). Both levels give **SIGNOFF PASS** in all four modes, in the full runs (the kit's extra DRC rules and density included) and in `signoff run --release` with nothing open in signoff/pending, and every own check of the run passes, the fill spacing of the merged top included. The RTL is that of release 1.0. Against release 1.0 (commit 98621bc, run R11, [runs/r10_release.rst](runs/r10_release.rst)), release 1.1 places fewer standard cells (96,944 in the chip with the spares apart, against 98,243) and less cell area at both levels, its chip draws less power in sign-off's workload (76.36 mW against 76.66 mW) and in every testbench run (workload 76.83 against 77.1 mW, hazards 81.33 against 81.6, capture 74.65 against 74.9, memory BIST 103.97 against 104.2), setup is +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top, against +0.626 / +0.514 and +0.047 / +0.033 ns), and each level carries 80 spare cells for a later fix in metal only. The top's TopMetal1 density is 42.3%, against 25.48% in release 1.0, which leaves room for a metal change on that layer. The chip's cells miss the aim of about 90,000: what remains, and the paths that need it, is in the run record's class table; the partition's power weight takes 1,668 of them for 0.22 mW of the chip's power margin.
 
-Release 1.0 is rebuilt by checking out its commit and running `make signoff` on an empty build area. Its top GDS with the partitions merged in, like that of the release 1.1 candidate (commit e11f054, run R14, [runs/r14_release.rst](runs/r14_release.rst)), breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where each piece of the partitions' TopMetal2 fill touches a strap of the top; the sign-off command checks the top with the partitions as black boxes and the partition without the top's straps, so neither run saw it. Release 1.1 places that fill 3.1 um from the straps, and `make check-fill-spacing` holds fill to drawn metal on the top metals of the merged GDS. What was not checked is listed below and in [runs/](runs/README.rst).
+**Release 1.2 is in progress and not yet released.** It adds the test patch saturation flag TEST_SAT (descriptor word 0, bit 35), descriptor format version 0x02 and revision 0x02 in the ID register, as an ECO of release 1.1's top: the released RTL and flow scripts stay as they are, the RTL, model, testbench, cases and interface changes are patches in [eco/](eco/), and `make eco-function-top` makes the change on release 1.1's final top after `make eco-base-check` has shown the rebuilt base equal to release 1.1's. Its configuration is `signoff/tde_top_eco.toml`. No spare cell reaches the quantizers' full-scale decode, so the change adds three cells in sites of decap and fill cells and changes the base layers; no existing cell moved or was resized, and 18 spare gates and 6 spare flip-flops take the rest. In the working build area (run R18, [runs/r18_eco_function.rst](runs/r18_eco_function.rst)) the top with the change gives **SIGNOFF PASS** in its full run of `signoff/tde_top_eco.toml` (equivalence with the resynthesized patched RTL, the frozen table, the five faults of the new logic, DRC with density and LVS included), its DRC with the kit's extra rules is clean, and every own check of `make signoff` run on it passes (scan shift through all 40 chains with each spare flip-flop's capture, the spares' chain places, four-state reset on the netlists and the patched RTL, flat timing, IR, clocks, hand-off views and constraints, power runs). Setup is +0.414 ns (+0.590 in release 1.1, on the APB read of ID bit 1 in capture mode), hold +0.052 ns, and the chip's power 76.358 mW, as in release 1.1; TopMetal2 is unchanged, and two neighbouring nets moved on TopMetal1; the release run of release 1.2, one `make signoff` from a clean checkout, has not been made. The interface of release 1.2 is the interface document as `eco/test.patch` changes it (`make eco-source` writes it to `build/eco/src/doc/interface.rst`).
+
+Release 1.0 is rebuilt by checking out its commit (98621bc) and running `make signoff` on an empty build area, and release 1.1 likewise from f1c95b2. Its top GDS with the partitions merged in, like that of the release 1.1 candidate (commit e11f054, run R14, [runs/r14_release.rst](runs/r14_release.rst)), breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where each piece of the partitions' TopMetal2 fill touches a strap of the top; the sign-off command checks the top with the partitions as black boxes and the partition without the top's straps, so neither run saw it. Release 1.1 places that fill 3.1 um from the straps, and `make check-fill-spacing` holds fill to drawn metal on the top metals of the merged GDS. What was not checked is listed below and in [runs/](runs/README.rst).
 
 ## Targets and results
 
@@ -57,6 +59,7 @@ Not checked: the insides of the memories in DRC and LVS (the kit's black boxes),
 | `flow/` | floorplan, power grid, placement, clock tree, routing and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `eco/` | release 1.2's changes of the sources as patches, their design description and make rules, and the digests of release 1.1's layouts |
 | `designs/` | design descriptions of both levels |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `doc/` | plan, interface, reference model, design review, integration notes |
@@ -81,6 +84,10 @@ Other targets:
 | `make gds-glcm abstract-glcm gds-top eco-top` | both levels to GDS, the partition's views, and the top's ECO on sign-off's parasitics |
 | `make handoff` | all of the above and the top's function ECO, with the GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in `build/handoff/` |
 | `make signoff` | both levels to GDS, the base check and the top's function ECO, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run |
+| `make eco-base-check` | the rebuilt partition's and top's final DEFs and the partition's GDS (dates aside) against release 1.1's committed digests; `make eco-base-check-bad` shows it failing |
+| `make eco-source synth-top-eco` | the sources with release 1.2's patches applied, in `build/eco/src`, and their synthesis |
+| `make eco-function-top` | release 1.2's function change on release 1.1's final top; `make eco-function-wires-picture-top` draws its wires |
+| `make check-spare-chains` | the top's spare flip-flops on their chains at release 1.1's places |
 | `make correlate` | the flow's final timing of each level against sign-off's, endpoint by endpoint |
 | `make power-runs` | the power of each testbench run on the final netlists |
 | `make cell-counts` | placed standard cells of both levels and of the chip by class, against the synthesized netlist, with the stage that adds each class; `make cell-counts-bad` shows it failing |
