@@ -30,10 +30,16 @@ handoff: gds-glcm abstract-glcm gds-top eco-top $(TOP_FINAL_TARGET)
 # partition's full run goes beside its release run. The top reads the partition's runs, for
 # the levels check and for the partitions' power, so its figures are recorded after them by the
 # checks that give them, and its release run follows, beside its DRC with the extra rules.
-# The top's function ECO is made on release 1.1's final top after the base check, which
-# compares the rebuilt layouts with that release's. A differing base shows in the log, and the
-# run goes on. Every later step runs even where one before it failed, and the log shows each
-# step's result.
+# The top's function ECO is made on release 1.1's final top only after the base check has
+# shown the rebuilt layouts equal to that release's; a failed layout, base check or ECO ends
+# the run with a failure. Every later step runs even where one before it failed, each failed
+# step is listed in $(SIGNOFF_FAILED), and the run ends with a failure if any is listed.
+SIGNOFF_BUILD ?= build/signoff
+SIGNOFF_FAILED = $(SIGNOFF_BUILD)/failed_steps.txt
+# the layout targets of the run's first stage
+SIGNOFF_LAYOUTS ?= gds-glcm abstract-glcm gds-top eco-top
+# $(1) step: lists the step as failed, for a command line that ends with || $(call signoff_failed,...)
+signoff_failed = { mkdir -p $(SIGNOFF_BUILD); echo "$(1)" >> $(SIGNOFF_FAILED); echo "make signoff: $(1) failed"; }
 FINAL_NETLISTS = SIM_GLCM_NETLIST=$(FLOW_BUILD)/tde_glcm/6_final.v SIM_TOP_NETLIST=$(FLOW_BUILD)/tde_top/$(TOP_FINAL)/6_final.v
 FINAL_RTL = SIM_TOP_RTL="$(call design_files,$(TOP_DESIGN))"
 # $(1) level, $(2) command beside its release run, $(3) its log
@@ -48,42 +54,47 @@ TOP_FIGURE_CHECKS = size,bench,placement,routing,power,slack,constrained,excepti
 drc_extra_top = $(MAKE) drc-extra-top
 stage_time = @echo "stage $(1): $$(date -u +%H:%M:%S)"
 signoff:
+	mkdir -p $(SIGNOFF_BUILD)
+	rm -f $(SIGNOFF_FAILED)
 	$(call stage_time,layouts)
-	$(MAKE) gds-glcm abstract-glcm gds-top eco-top
+	$(if $(SIGNOFF_LAYOUTS),$(MAKE) $(SIGNOFF_LAYOUTS))
 ifeq ($(TOP_FINAL),eco_function)
 	$(call stage_time,function change of the top)
-	-$(MAKE) eco-base-check
+	$(MAKE) eco-base-check
 	$(MAKE) eco-source synth-top-eco eco-function-top
 endif
-	mkdir -p build/signoff
 	$(call stage_time,sign-off of tde_glcm)
-	-@status=0; $(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out build/signoff/tde_glcm_full,\
-		build/signoff/tde_glcm_full.log); exit $$status
+	@status=0; $(call signoff_release,tde_glcm,$(SIGNOFF) run signoff/tde_glcm.toml --out $(SIGNOFF_BUILD)/tde_glcm_full,\
+		$(SIGNOFF_BUILD)/tde_glcm_full.log); test $$status -eq 0 || $(call signoff_failed,sign-off of tde_glcm)
 	$(call stage_time,the top's figures)
-	-$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --record --only $(TOP_FIGURE_CHECKS) --out build/signoff/$(TOP_SIGNOFF)_figures
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --record --only $(TOP_FIGURE_CHECKS) --out $(SIGNOFF_BUILD)/$(TOP_SIGNOFF)_figures \
+		|| $(call signoff_failed,figures of $(TOP_SIGNOFF))
 	$(call stage_time,sign-off of $(TOP_SIGNOFF))
-	-@status=0; $(call signoff_release,$(TOP_SIGNOFF),$(drc_extra_top),build/signoff/$(TOP_SIGNOFF)_extra.log); \
-		exit $$status
+	@status=0; $(call signoff_release,$(TOP_SIGNOFF),$(drc_extra_top),$(SIGNOFF_BUILD)/$(TOP_SIGNOFF)_extra.log); \
+		test $$status -eq 0 || $(call signoff_failed,sign-off of $(TOP_SIGNOFF))
 	$(call stage_time,hand-off)
-	-$(MAKE) handoff-files
+	$(MAKE) handoff-files || $(call signoff_failed,hand-off files)
 	$(call stage_time,correlation and power)
-	-$(MAKE) -k correlate power-runs
+	$(MAKE) -k correlate power-runs || $(call signoff_failed,correlation and power)
 	$(call stage_time,own checks)
-	-$(MAKE) -k checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
+	$(MAKE) -k checks check-ir-bist check-floorplan-glcm check-floorplan-top bist-fault \
 		check-handoff-sdc check-model-top check-model-glcm cell-counts buffer-removal-bad check-spare-chains-bad \
-		eco-base-check-bad eco-cases-check-bad
+		eco-base-check-bad eco-release-bad eco-cases-check-bad || $(call signoff_failed,own checks)
 	$(call stage_time,simulations)
-	-$(MAKE) -k scan-shift-spare-bad scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS) $(FINAL_RTL)
-	-$(MAKE) handoff-manifest
+	$(MAKE) -k scan-shift-spare-bad scan-shift reset-xcheck reset-xcheck-netlist $(FINAL_NETLISTS) $(FINAL_RTL) \
+		|| $(call signoff_failed,simulations)
+	$(MAKE) handoff-manifest || $(call signoff_failed,hand-off manifest)
 	$(call stage_time,end)
+	@if test -s $(SIGNOFF_FAILED); then echo "make signoff: FAILED steps:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: every step passed"
 
 # The top's DRC with the kit's extra rules, which its configuration leaves out at this size:
 # about an hour on single cores, run outside CI from a run-time copy of the configuration
 DRC_EXTRA_CONFIGURATION ?= signoff/$(TOP_SIGNOFF).toml
-DRC_EXTRA = build/signoff/$(basename $(notdir $(DRC_EXTRA_CONFIGURATION)))_extra
+DRC_EXTRA = $(SIGNOFF_BUILD)/$(basename $(notdir $(DRC_EXTRA_CONFIGURATION)))_extra
 .PHONY: drc-extra-top
 drc-extra-top:
-	mkdir -p build/signoff
+	mkdir -p $(SIGNOFF_BUILD)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIGURATION) > $(DRC_EXTRA).toml
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA).toml
 	$(SIGNOFF) run $(DRC_EXTRA).toml --only drc --out $(DRC_EXTRA)
@@ -94,8 +105,8 @@ drc-extra-top:
 .PHONY: power-by-class setup-repair-paths
 power-by-class:
 	python3 scripts/power_by_class.py --partition-dir $(FLOW_BUILD)/tde_glcm --top-dir $(FLOW_BUILD)/tde_top \
-		--top-ecos $(TOP_ECOS) --partition-power build/signoff/tde_glcm_full/power/instances.tsv \
-		--top-power build/signoff/$(TOP_SIGNOFF)_figures/power/instances.tsv | tee $(CHECKS_BUILD)/power_by_class.txt
+		--top-ecos $(TOP_ECOS) --partition-power $(SIGNOFF_BUILD)/tde_glcm_full/power/instances.tsv \
+		--top-power $(SIGNOFF_BUILD)/$(TOP_SIGNOFF)_figures/power/instances.tsv | tee $(CHECKS_BUILD)/power_by_class.txt
 
 setup-repair-paths:
 	mkdir -p $(CHECKS_BUILD)

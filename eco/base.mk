@@ -116,3 +116,38 @@ eco-base-check-bad:
 	$(call eco_base_reports,missing,flow/tde_glcm/6_final.gds: gds_digest: .*truncated.*)
 
 	@echo "eco_base_bad: every case as expected, reports in $(ECO_BASE_BAD)"
+
+# A base that differs from release 1.1's in one byte of the top DEF, as in the first case of
+# eco-base-check-bad, must stop the change: the ECO target fails and makes no ECO folder,
+# and the release target, with its layouts taken as built, fails at the base check before
+# the ECO's steps. Both makes run in the case's folder, with their own check and sign-off
+# folders, and do not keep going after a failure.
+ECO_RELEASE_BAD = $(CHECKS_BUILD)/eco_release_bad
+ECO_RELEASE_FLOW = $(ECO_RELEASE_BAD)/flow
+eco_release_make = $(MAKE) --no-print-directory --no-keep-going -C $(ECO_BASE_PROJECT) FLOW_BUILD=$(abspath $(ECO_RELEASE_FLOW)) \
+	CHECKS_BUILD=$(abspath $(ECO_RELEASE_BAD))/checks SIGNOFF_BUILD=$(abspath $(ECO_RELEASE_BAD))/signoff
+
+.PHONY: eco-release-bad
+eco-release-bad:
+	rm -rf $(ECO_RELEASE_BAD)
+	mkdir -p $(ECO_RELEASE_FLOW)/tde_glcm $(ECO_RELEASE_FLOW)/tde_top/eco $(ECO_RELEASE_FLOW)/tde_top/stamps
+	$(foreach file,$(ECO_BASE_FILES),ln -s $(eco_base_source)/$(file) $(ECO_RELEASE_FLOW)/$(file) &&) true
+	ln -s $(eco_base_source)/tde_top/stamps/eco.done $(ECO_RELEASE_FLOW)/tde_top/stamps/eco.done
+	cp --remove-destination $(eco_base_source)/tde_top/eco/6_final.def $(ECO_RELEASE_FLOW)/tde_top/eco/6_final.def
+	def=$(ECO_RELEASE_FLOW)/tde_top/eco/6_final.def; \
+	offset=$$(($$(stat -c %s $$def) / 2)); \
+	byte=$$(od -An -tu1 -j $$offset -N 1 $$def) && \
+	printf "\\$$(printf %o $$((byte ^ 1)))" | dd of=$$def bs=1 seek=$$offset conv=notrunc status=none
+	test $$(cmp -l $(eco_base_source)/tde_top/eco/6_final.def $(ECO_RELEASE_FLOW)/tde_top/eco/6_final.def | wc -l) -eq 1
+	! $(eco_release_make) eco-function-top -o $(abspath $(ECO_RELEASE_FLOW))/tde_top/stamps/eco.done \
+		> $(ECO_RELEASE_BAD)/eco_function.log 2>&1
+	cat $(ECO_RELEASE_BAD)/eco_function.log
+	grep -q "^flow/tde_top/eco/6_final.def: differs$$" $(ECO_RELEASE_BAD)/eco_function.log
+	test ! -e $(ECO_RELEASE_FLOW)/tde_top/eco_function
+	test ! -e $(ECO_RELEASE_FLOW)/tde_top/stamps/eco_function.key
+	! $(eco_release_make) signoff SIGNOFF_LAYOUTS= > $(ECO_RELEASE_BAD)/signoff.log 2>&1
+	cat $(ECO_RELEASE_BAD)/signoff.log
+	grep -q "^flow/tde_top/eco/6_final.def: differs$$" $(ECO_RELEASE_BAD)/signoff.log
+	! grep -q "eco-source\|stage sign-off" $(ECO_RELEASE_BAD)/signoff.log
+	test ! -e $(ECO_RELEASE_FLOW)/tde_top/eco_function
+	@echo "eco_release_bad: a differing base stops the ECO and the release run, logs in $(ECO_RELEASE_BAD)"

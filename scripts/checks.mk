@@ -406,6 +406,6 @@ check-spare-chains-bad: check-spare-chains
 		's/(spare_flop_1_0 \([^;]*?\.SCD\()[^)]*\)/$${1}$$ENV{SECOND})/; s/(spare_flop_2_0 \([^;]*?\.SCD\()[^)]*\)/$${1}$$ENV{FIRST})/' \
 		$(SPARE_CHAINS_FINAL) > $(SPARE_CHAINS_BUILD)/swapped.v
 	! cmp -s $(SPARE_CHAINS_FINAL) $(SPARE_CHAINS_BUILD)/swapped.v
-	$(call spare_chains_trace,swapped,$(SPARE_CHAINS_BUILD)/swapped.v) || true
+	$(call spare_chains_trace,swapped,$(SPARE_CHAINS_BUILD)/swapped.v)
 	! $(call spare_chains_compare,swapped)
 	@echo "the comparison rejects swapped spare flops"

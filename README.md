@@ -83,8 +83,9 @@ Other targets:
 | `make place-glcm abstract-glcm place-top` | floorplan and placement of each level, and the partition's views |
 | `make gds-glcm abstract-glcm gds-top eco-top` | both levels to GDS, the partition's views, and the top's ECO on sign-off's parasitics |
 | `make handoff` | all of the above and the top's function ECO, with the GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in `build/handoff/` |
-| `make signoff` | both levels to GDS, the base check and the top's function ECO, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run |
+| `make signoff` | both levels to GDS, the base check and the top's function ECO, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run. A failed layout, base check or ECO ends it; after those it runs every step, lists each failed one in `build/signoff/failed_steps.txt`, and exits non-zero if any failed |
 | `make eco-base-check` | the rebuilt partition's and top's final DEFs and the partition's GDS (dates aside) against release 1.1's committed digests; `make eco-base-check-bad` shows it failing |
+| `make eco-release-bad` | a base that differs from release 1.1's in one top DEF byte: `make eco-function-top` must refuse the change and `make signoff` must fail at the base check |
 | `make eco-source synth-top-eco` | the sources with release 1.2's patches applied, in `build/eco/src`, and their synthesis |
 | `make eco-function-top` | release 1.2's function change on release 1.1's final top; `make eco-function-wires-picture-top` draws its wires |
 | `make check-spare-chains` | the top's spare flip-flops on their chains at release 1.1's places |
