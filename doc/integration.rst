@@ -552,7 +552,7 @@ Memory BIST
 5. Each partition clears its banks (512 cycles), and the ports become ready again.
 6. The host reads the results, clears IRQ_STATUS.BIST_DONE by writing 1 to it, and loads a new reference before it starts a new test patch from beat 0.
 
-A run takes about 11,000 cycles of `clk` plus the bank clear. A further BIST_START during a run is ignored, and a reset of either domain cancels a request that the core has not yet taken. The results are read over APB:
+The run's length is given in the interface document (Memory BIST). A further BIST_START during a run is ignored. A reset of either domain cancels a request made before it that the core has not yet taken, and a request written while `rst_n` is asserted is cancelled or runs after the release. The results are read over APB:
 
 .. list-table::
    :header-rows: 1

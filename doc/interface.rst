@@ -6,7 +6,7 @@ Garrya-TDE takes a 64 x 64 test patch on a pixel stream and a golden reference p
 Top-level ports
 ---------------
 
-All data ports are valid/ready streams on `clk`. A transfer takes place on a rising edge of `clk` at which valid and ready are both high. A source never lowers valid, nor changes data, until its transfer has taken place, and the engine keeps to the same rule on `desc_valid`.
+All data ports are valid/ready streams on `clk`. A transfer takes place on a rising edge of `clk` at which valid and ready are both high. A source never lowers valid, nor changes data, until its transfer has taken place, and the engine keeps to the same rule on `desc_valid`. While `rst_n` is asserted or a memory BIST run is in progress, a source may lower valid without a transfer. A word still offered when the port is ready again is taken as the first word of a new pair.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ Pair sequence and flow control
 
 A pair is processed in three phases. The reference is loaded into the staging memory, the test patch streams while the reference is read out beside it, and each partition then sweeps its matrices into moments. The engine keeps a full flag on the staging memory.
 
-* `ref_ready` is high while the staging memory is not full, the core is out of reset, its configuration is valid, and no memory BIST run or bank clear is in progress. The flag is set by the transfer of reference word 511 and cleared when the stream reads that word for test beat 2,044. The next reference can therefore be loaded during the last beats and the sweep of the current pair.
+* `ref_ready` is high while the staging memory is not full, the core is out of reset, its configuration is valid, and no memory BIST run or bank clear is in progress. The flag is set by the transfer of reference word 511 and cleared when the stream reads that word for test beat 2,044. `ref_ready` rises on the first edge after the transfer of test beat 2,044, or later by the cycles in which a partition holds the stream. The next reference can therefore be loaded during the last beats and the sweep of the current pair.
 * `pix_ready` is high only while the core is configured and out of reset, no memory BIST run or bank clear is in progress, and all four partitions can take beats. Beats 0 to 2,044 of a pair also need the staging memory to be full. Beats 2,045 to 2,047 need no further reference word, so they are taken after the flag has cleared. It also stays low before beat 0 of pair n+2 until descriptor n has been fully accepted, because pair n+2 reuses the histogram buffer of pair n.
 * The CFG and TAG values are latched with beat 0 of each pair and hold for that pair.
 * A partition starts the sweep of pair n+1 only once its features of pair n have been read by the descriptor unit, and the descriptor unit reads them only as `desc_ready` lets it. A stall of any length on `desc_ready` therefore loses nothing: the features of pair n+1 wait in the matrices, and the test stream stops before beat 0 of pair n+2.
@@ -288,28 +288,28 @@ The APB3 slave decodes `paddr[11:2]`, has no wait states outside the reset case 
 
 PAIR_COUNT counts the descriptors fully accepted since `rst_n` was released, modulo 65,536. DESC_DONE is set whenever PAIR_COUNT advances, and BIST_DONE when a memory BIST run ends. `irq` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE, and is registered in the `pclk` domain.
 
-STATUS, BIST_FAIL, FE_STALLS and the signatures are copies of core state, refreshed at least once every 1 us while both domains are out of reset.
+STATUS, BIST_FAIL, FE_STALLS and the signatures are copies of core state, refreshed at least once every 1 us while both domains are out of reset. A read returns core state no older than 1 us.
 
 Configuration transfer
 ----------------------
 
-CFG, TAG and CMD live in the `pclk` domain, and the core works from shadow copies. Every write to CFG, TAG or CMD starts a transfer of the whole register file to the shadows. A transfer carries a BIST_START request at most once. A write takes effect for every pair whose beat 0 is transferred 1 us or more after the write's access phase. For a pair that starts earlier, the pair uses either the old or the new values, and the order is free.
+CFG, TAG and CMD live in the `pclk` domain, and the core works from shadow copies. Every write to CFG, TAG or CMD starts a transfer of the whole register file to the shadows. A transfer carries a BIST_START request at most once. A write takes effect for every pair whose beat 0 is transferred 1 us or more after the write's access phase. For a pair that starts earlier, the pair uses either the old or the new values, and the order is free. Each pair takes TAG and QOFFSET from one state of the register file, never older than the state that the previous pair took.
 
 The core marks its shadows invalid while its own reset is asserted and from the moment it sees `presetn` asserted, and keeps `pix_ready` and `ref_ready` low until a whole transfer that started after that reset has arrived. A pair already streaming keeps the values it latched at beat 0.
 
 Memory BIST
 -----------
 
-Writing 1 to CMD.BIST_START requests a run. A request that arrives while a run is in progress is ignored. Once the core takes the request:
+Writing 1 to CMD.BIST_START requests a run. A request that arrives while a run is in progress is ignored. The core takes a request within 1 us of the write's access phase. The bank clear of step 6 is not part of the run, so a request during it starts a new run. Once the core takes the request:
 
 1. `pix_ready` and `ref_ready` fall at once, and STATUS.BIST_BUSY reads 1.
 2. If a descriptor is partly sent, the run waits until its last word has been accepted. No new descriptor starts.
 3. The pair in progress, completed pairs whose descriptors have not started, and the staging memory's contents are discarded, and every pipeline and flag in the core returns to its reset state, as after `rst_n`, except the sequence number, PAIR_COUNT and FE_STALLS.
 4. March C- runs on all 19 memories at once, first through port A and then through port B of each two-port memory. The single-port staging memory runs both passes on its one port. Each pass writes and reads solid backgrounds of all zeros and all ones, over addresses 0 to 511, and the 256-word line buffers skip addresses 256 and above.
-5. The fail flags and signatures are latched, STATUS.BIST_DONE is set, STATUS.BIST_FAIL is the OR of the flags, and IRQ_STATUS.BIST_DONE is set.
-6. Each partition clears its four banks (512 cycles), then the ports become ready again. The host must then load a new reference and start a new test patch from beat 0.
+5. The fail flags and signatures are latched, STATUS.BIST_DONE is set, STATUS.BIST_FAIL is the OR of the flags, STATUS.BIST_BUSY returns to 0, and IRQ_STATUS.BIST_DONE is set.
+6. Each partition clears its four banks (512 cycles), with STATUS.BIST_BUSY and STATUS.READY at 0, then the ports become ready again. The host must then load a new reference and start a new test patch from beat 0.
 
-A run takes about 11,000 cycles of `clk` plus the bank clear. Each memory's collar compares every read with the expected background and keeps a sticky fail flag. It also compacts every read word into a 16-bit signature, cleared at the start of the run, taking the word in 16-bit slices, lowest first, one step per slice: sig' = (sig << 1) xor (0x002D if bit 15 of sig was 1) xor slice. A partition's signature takes its four banks' signatures by the same step, in the order test 0, test 1, reference 0, reference 1. A fault-free run gives 0x71C6 for the staging memory, 0xA0CE for each line buffer and 0x64F4 for each partition.
+BIST_FAIL and the signatures are valid only while STATUS.BIST_DONE reads 1. A run takes about 10,450 cycles of `clk` from the write to BIST_DONE, and the bank clear 512 more. Each memory's collar compares every read with the expected background and keeps a sticky fail flag. It also compacts every read word into a 16-bit signature, cleared at the start of the run, taking the word in 16-bit slices, lowest first, one step per slice: sig' = (sig << 1) xor (0x002D if bit 15 of sig was 1) xor slice. A partition's signature takes its four banks' signatures by the same step, in the order test 0, test 1, reference 0, reference 1. A fault-free run gives 0x71C6 for the staging memory, 0xA0CE for each line buffer and 0x64F4 for each partition.
 
 Resets
 ------
@@ -322,9 +322,9 @@ Resets
    * - event
      - effect
    * - `rst_n` asserted, at least 4 cycles of `clk` (34 ns)
-     - The core's pipelines, flags and shadows return to reset. `pix_ready`, `ref_ready` and `desc_valid` are low from the assertion. A pair in progress, the loaded reference and descriptors not yet sent are lost. After the release, each partition clears its banks (512 cycles) and a configuration transfer runs. Then `ref_ready` rises, and `pix_ready` rises once a reference is loaded. The APB registers keep their values, and STATUS.READY reads 0 until the core is ready.
+     - The core's pipelines, flags and shadows return to reset. `pix_ready`, `ref_ready` and `desc_valid` are low from the assertion. A pair in progress, the loaded reference and descriptors not yet sent are lost. After the release, each partition clears its banks (512 cycles) and a configuration transfer runs. Then `ref_ready` rises, and `pix_ready` rises once a reference is loaded. The APB registers keep their values, and STATUS.READY reads 0 until the core is ready. STATUS.BIST_DONE, BIST_FAIL and the signatures read 0. A descriptor accepted less than 1 us before the assertion may leave DESC_DONE unset.
    * - `presetn` asserted, at least 4 cycles of `pclk` (80 ns)
-     - The APB registers, IRQ_STATUS and `irq` return to reset, and `pready` is low. The core goes on with the pair in progress and sends its descriptor, but its shadows are invalid, so `pix_ready` and `ref_ready` are low until the reset values have been transferred after the release. A BIST request that the core has not taken is cancelled.
+     - The APB registers, IRQ_STATUS and `irq` return to reset, and `pready` is low. The core goes on with the pair in progress and sends its descriptor, but its shadows are invalid, so `pix_ready` and `ref_ready` are low until the reset values have been transferred after the release. A BIST request that the core has not taken is cancelled. `pix_ready` and `ref_ready` fall within four cycles of `clk` of the assertion. A PAIR_COUNT advance or the end of a run less than 1 us before the assertion, or in the first 100 ns of the reset, may set its IRQ_STATUS bit after the release or be lost; a later one while `presetn` is asserted sets it after the release.
    * - both asserted
      - Both effects. After both releases the core takes the reset values of the registers.
 
@@ -344,6 +344,8 @@ Where requests meet
      - the descriptor in progress completes, then the run starts and the pair in progress is discarded, as above
    * - BIST_START written again during a run
      - ignored
+   * - BIST_START written while `rst_n` is asserted
+     - cancelled, or run after the release
    * - reference words offered while the staging memory is full
      - `ref_ready` is low; they are taken after the stream has read word 511
    * - test beats offered before the reference is full
