@@ -88,6 +88,26 @@ endif
 	@if test -s $(SIGNOFF_FAILED); then echo "make signoff: FAILED steps:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every step passed"
 
+# The release run's status on stand-ins for make and the sign-off command, with the layouts
+# taken as built and release 1.1's top, so that no ECO is made: where every step fails, each
+# of the eight is listed and the run fails; where every step passes, none is listed and it passes.
+SIGNOFF_STATUS_BAD = build/checks/signoff_status_bad
+signoff_status_make = $(MAKE) --no-print-directory signoff TOP_FINAL=eco SIGNOFF_LAYOUTS= MAKE=$(1) SIGNOFF=$(1) \
+	SIGNOFF_BUILD=$(SIGNOFF_STATUS_BAD)/$(1) > $(SIGNOFF_STATUS_BAD)/$(1).log 2>&1
+
+.PHONY: signoff-status-bad
+signoff-status-bad:
+	rm -rf $(SIGNOFF_STATUS_BAD)
+	mkdir -p $(SIGNOFF_STATUS_BAD)
+	! $(call signoff_status_make,false)
+	cat $(SIGNOFF_STATUS_BAD)/false.log
+	test $$(wc -l < $(SIGNOFF_STATUS_BAD)/false/failed_steps.txt) -eq 8
+	grep -q "^make signoff: FAILED steps:$$" $(SIGNOFF_STATUS_BAD)/false.log
+	$(call signoff_status_make,true)
+	test ! -e $(SIGNOFF_STATUS_BAD)/true/failed_steps.txt
+	grep -q "^make signoff: every step passed$$" $(SIGNOFF_STATUS_BAD)/true.log
+	@echo "signoff-status-bad: failed steps fail the release run, logs in $(SIGNOFF_STATUS_BAD)"
+
 # The top's DRC with the kit's extra rules, which its configuration leaves out at this size:
 # about an hour on single cores, run outside CI from a run-time copy of the configuration
 DRC_EXTRA_CONFIGURATION ?= signoff/$(TOP_SIGNOFF).toml
@@ -149,7 +169,7 @@ cell-counts-bad:
 	grep -q "^cell_counts: missing stage DEF .*/tde_top/4_cts.def$$" $(CELL_COUNTS_BAD)/missing.log
 
 # the test command of the repository, run by CI on every landing
-ci: ci-function ci-eco ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-function ci-eco ci-flow ci-equivalence ci-early ci-floorplan signoff-status-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/tde_top.toml --only lock,design,bench,coverage,mutants

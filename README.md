@@ -73,7 +73,7 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks of the release 1.2 function change on its patched copy of the sources, the partition's flow through global placement with its stop checks, an equivalence proof of the placed partition against its RTL, the early sign-off check of both levels, and the floorplan and scan check. `.ci/run` installs what it uses and calls it.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same checks of the release 1.2 function change on its patched copy of the sources, the partition's flow through global placement with its stop checks, an equivalence proof of the placed partition against its RTL, the early sign-off check of both levels, the floorplan and scan check, and the release run's final status on stand-ins (`make signoff-status-bad`). `.ci/run` installs what it uses and calls it.
 
 Other targets:
 
@@ -86,6 +86,7 @@ Other targets:
 | `make signoff` | both levels to GDS, the base check and the top's function ECO, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run. A failed layout, base check or ECO ends it; after those it runs every step, lists each failed one in `build/signoff/failed_steps.txt`, and exits non-zero if any failed |
 | `make eco-base-check` | the rebuilt partition's and top's final DEFs and the partition's GDS (dates aside) against release 1.1's committed digests; `make eco-base-check-bad` shows it failing |
 | `make eco-release-bad` | a base that differs from release 1.1's in one top DEF byte: `make eco-function-top` must refuse the change and `make signoff` must fail at the base check |
+| `make signoff-status-bad` | the release run's final status on stand-ins for make and the sign-off command: every step failing lists all eight and fails, every step passing lists none and passes |
 | `make eco-source synth-top-eco` | the sources with release 1.2's patches applied, in `build/eco/src`, and their synthesis |
 | `make eco-function-top` | release 1.2's function change on release 1.1's final top; `make eco-function-wires-picture-top` draws its wires |
 | `make check-spare-chains` | the top's spare flip-flops on their chains at release 1.1's places |
