@@ -1,7 +1,7 @@
 Garrya-TDE integration notes
 ============================
 
-Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,866 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.1 is built and signed off by run R17 from commit f1c95b2. It has the RTL of release 1.0 (run R11, commit 98621bc), fewer cells and less power, and spare cells for a later fix in metal only. The top's GDS of release 1.0 and of the release 1.1 candidate (run R14, commit e11f054), with the partitions merged in, breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where the partitions' TopMetal2 fill touches the top's straps, which the sign-off runs do not see; release 1.1 mends it (see the density notes below and the run record of R17). Release 1.2 adds the test patch saturation flag TEST_SAT in descriptor word 0, the format version 0x02 and revision 0x02 in ID, as an ECO of release 1.1's top on the same database (run R18, see the Garrya-TDE plan on function changes after release). It has been signed off in the working build area but not yet built by a release run, so the figures below are release 1.1's, with release 1.0's beside them, and the interface document of the repository is release 1.1's; release 1.2's is that document as ``eco/test.patch`` changes it, which ``make eco-source`` writes to ``build/eco/src/doc/interface.rst``. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
+Garrya-TDE is handed to the wafer-inspection ASIC as one hard block, `tde_top`, of 3,880 x 1,866 um in IHP SG13G2 for a 120 MHz core clock. It holds four copies (`u_glcm0` to `u_glcm3`) of the hardened partition `tde_glcm` in a row along its north part, and below them the top's band with the front end, the control units, the staging memory and the two line buffers. Both levels are laid out and signed off on their own, and the views of the top contain the partitions. Release 1.1 is built and signed off by run R17 from commit f1c95b2. It has the RTL of release 1.0 (run R11, commit 98621bc), fewer cells and less power, and spare cells for a later fix in metal only. The top's GDS of release 1.0 and of the release 1.1 candidate (run R14, commit e11f054), with the partitions merged in, breaks the kit's TopMetal2 fill spacing (TM2Fil.c) where the partitions' TopMetal2 fill touches the top's straps, which the sign-off runs do not see; release 1.1 mends it (see the density notes below and the run record of R17). Release 1.2 adds the test patch saturation flag TEST_SAT in descriptor word 0, the format version 0x02 and revision 0x02 in ID, as an ECO of release 1.1's top on the same database (see the Garrya-TDE plan on function changes after release). Release 1.2 is built and signed off by run R19 from commit cfe039a, with the partition of release 1.1. The figures below are release 1.1's, with release 1.0's beside them; release 1.2's top repeats them except for its setup margin of +0.414 ns (+0.590 ns in release 1.1), its 18,263 placed cells (18,260) and its cell area of 321,651 um2 (321,619 um2), and the run record of R19 gives both releases side by side. The interface document of the repository is release 1.1's; release 1.2's is that document as ``eco/test.patch`` changes it, which ``make eco-source`` writes to ``build/eco/src/doc/interface.rst``. What is seen at the ports and registers is given in the Garrya-TDE interface document, and the floorplan, clock plan and budgets in the Garrya-TDE plan.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ The project's checks have variants on a bad input (``checks-bad``, ``flat-timing
      - met, TopMetal1 48.6% (30.0%), TopMetal2 28.1% (28.0%)
      - met, TopMetal1 42.3% (25.5%), TopMetal2 50.7%
 
-The release run of each level compares its figures with those recorded in runs/signoff.csv. For release 1.1 the partition's were recorded by its figures run on the layouts of 1b7a99c in the working build area, which R17 repeated byte for byte, and the top's by R17's own figures run.
+The release run of each level compares its figures with those recorded in runs/signoff.csv. For release 1.1 the partition's were recorded by its figures run on the layouts of 1b7a99c in the working build area, which R17 repeated byte for byte, and the top's by R17's own figures run. For release 1.2 the top's were recorded by run R18 in the working build area, and R19's figures equal them.
 
 Outline and pins
 ----------------
