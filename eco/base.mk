@@ -117,37 +117,75 @@ eco-base-check-bad:
 
 	@echo "eco_base_bad: every case as expected, reports in $(ECO_BASE_BAD)"
 
-# A base that differs from release 1.1's in one byte of the top DEF, as in the first case of
-# eco-base-check-bad, must stop the change: the ECO target fails and makes no ECO folder,
-# and the release target, with its layouts taken as built, fails at the base check before
-# the ECO's steps. Both makes run in the case's folder, with their own check and sign-off
-# folders, and do not keep going after a failure.
+# On a base that differs from release 1.1's, the ECO target and the release target must refuse
+# the change. Each case is a build area of its own that holds the current build's layouts: their
+# stamps are copied with their times, so that make finds them up to date, and the files that the
+# base check and release 1.1's ECO read are links. Make runs there with the stand-in for the
+# layout flow (eco/flow_standin), which runs no tool and notes each call.
+# - def_byte: the top DEF is changed in one byte, as in the first case of eco-base-check-bad;
+#   no layout step may run.
+# - pending: the layouts are release 1.1's, but the recorded key of release 1.1's ECO differs,
+#   as after a change to one of its inputs, so make rebuilds the base before the change; the
+#   stand-in's rebuild writes the top DEF with one byte changed, which only a check of the
+#   rebuilt base can find. That rebuild, and no other layout step, must run.
+# In each case the ECO target fails and makes no ECO folder, and the release target, with its
+# layouts taken as built, fails at the base check before the ECO's steps. The makes do not keep
+# going after a failure. The pending case is set up twice, as pending for the ECO target and
+# as pending_signoff for the release target.
 ECO_RELEASE_BAD = $(CHECKS_BUILD)/eco_release_bad
-ECO_RELEASE_FLOW = $(ECO_RELEASE_BAD)/flow
-eco_release_make = $(MAKE) --no-print-directory --no-keep-going -C $(ECO_BASE_PROJECT) FLOW_BUILD=$(abspath $(ECO_RELEASE_FLOW)) \
-	CHECKS_BUILD=$(abspath $(ECO_RELEASE_BAD))/checks SIGNOFF_BUILD=$(abspath $(ECO_RELEASE_BAD))/signoff
+eco_release_case = $(abspath $(ECO_RELEASE_BAD))/$(1)
+eco_release_flow = $(call eco_release_case,$(1))/flow
+eco_release_make = $(MAKE) --no-print-directory --no-keep-going -C $(ECO_BASE_PROJECT) \
+	FLOW_BUILD=$(call eco_release_flow,$(1)) CHECKS_BUILD=$(call eco_release_case,$(1))/checks \
+	SIGNOFF_BUILD=$(call eco_release_case,$(1))/signoff FLOW_HOME=$(ECO_BASE_PROJECT)/eco/flow_standin \
+	STANDIN_LOG=$(call eco_release_case,$(1))/standin.log
+
+# $(1) case
+eco_release_setup = rm -rf $(call eco_release_case,$(1)) && \
+	mkdir -p $(call eco_release_flow,$(1))/tde_glcm $(call eco_release_flow,$(1))/tde_top/eco \
+		$(call eco_release_flow,$(1))/tde_top/signoff_parasitics && \
+	$(foreach level,tde_glcm tde_top,cp -rp $(eco_base_source)/$(level)/stamps $(eco_base_source)/$(level)/constraints.sdc \
+		$(call eco_release_flow,$(1))/$(level)/ &&) \
+	rm -f $(call eco_release_flow,$(1))/tde_top/stamps/eco_function.* && \
+	$(foreach file,$(ECO_BASE_FILES) tde_top/6_final.sdc,ln -s $(eco_base_source)/$(file) $(call eco_release_flow,$(1))/$(file) &&) \
+	ln -s $(eco_base_source)/tde_top/signoff_parasitics/*.spef $(call eco_release_flow,$(1))/tde_top/signoff_parasitics/
+# $(1) case: the first digit of release 1.1's ECO key is replaced
+eco_release_pending = sed -i '1s/^./x/' $(call eco_release_flow,$(1))/tde_top/stamps/eco.key && \
+	! cmp -s $(call eco_release_flow,$(1))/tde_top/stamps/eco.key $(eco_base_source)/tde_top/stamps/eco.key
+# $(1) case, $(2) target, $(3) log: the make fails at the base check and makes no ECO folder
+eco_release_refused = ! $(call eco_release_make,$(1)) $(2) > $(call eco_release_case,$(1))/$(3) 2>&1; \
+	status=$$?; cat $(call eco_release_case,$(1))/$(3); test $$status -eq 0 && \
+	grep -q "^flow/tde_top/eco/6_final.def: differs$$" $(call eco_release_case,$(1))/$(3) && \
+	test ! -e $(call eco_release_flow,$(1))/tde_top/eco_function && \
+	test ! -e $(call eco_release_flow,$(1))/tde_top/stamps/eco_function.key
+# $(1) case: the stand-in ran release 1.1's ECO and its reports and nothing else
+eco_release_rebuilt = cat $(call eco_release_case,$(1))/standin.log && \
+	grep -qx "run eco.tcl" $(call eco_release_case,$(1))/standin.log && \
+	! grep -vx "run eco.tcl\|do-6_report do-gds\|run report_place.tcl" $(call eco_release_case,$(1))/standin.log
 
 .PHONY: eco-release-bad
 eco-release-bad:
 	rm -rf $(ECO_RELEASE_BAD)
-	mkdir -p $(ECO_RELEASE_FLOW)/tde_glcm $(ECO_RELEASE_FLOW)/tde_top/eco $(ECO_RELEASE_FLOW)/tde_top/stamps
-	$(foreach file,$(ECO_BASE_FILES),ln -s $(eco_base_source)/$(file) $(ECO_RELEASE_FLOW)/$(file) &&) true
-	ln -s $(eco_base_source)/tde_top/stamps/eco.done $(ECO_RELEASE_FLOW)/tde_top/stamps/eco.done
-	cp --remove-destination $(eco_base_source)/tde_top/eco/6_final.def $(ECO_RELEASE_FLOW)/tde_top/eco/6_final.def
-	def=$(ECO_RELEASE_FLOW)/tde_top/eco/6_final.def; \
-	offset=$$(($$(stat -c %s $$def) / 2)); \
+
+	$(call eco_release_setup,def_byte)
+	def=$(call eco_release_flow,def_byte)/tde_top/eco/6_final.def && \
+	cp --remove-destination $(eco_base_source)/tde_top/eco/6_final.def $$def && \
+	offset=$$(($$(stat -c %s $$def) / 2)) && \
 	byte=$$(od -An -tu1 -j $$offset -N 1 $$def) && \
-	printf "\\$$(printf %o $$((byte ^ 1)))" | dd of=$$def bs=1 seek=$$offset conv=notrunc status=none
-	test $$(cmp -l $(eco_base_source)/tde_top/eco/6_final.def $(ECO_RELEASE_FLOW)/tde_top/eco/6_final.def | wc -l) -eq 1
-	! $(eco_release_make) eco-function-top -o $(abspath $(ECO_RELEASE_FLOW))/tde_top/stamps/eco.done \
-		> $(ECO_RELEASE_BAD)/eco_function.log 2>&1
-	cat $(ECO_RELEASE_BAD)/eco_function.log
-	grep -q "^flow/tde_top/eco/6_final.def: differs$$" $(ECO_RELEASE_BAD)/eco_function.log
-	test ! -e $(ECO_RELEASE_FLOW)/tde_top/eco_function
-	test ! -e $(ECO_RELEASE_FLOW)/tde_top/stamps/eco_function.key
-	! $(eco_release_make) signoff SIGNOFF_LAYOUTS= > $(ECO_RELEASE_BAD)/signoff.log 2>&1
-	cat $(ECO_RELEASE_BAD)/signoff.log
-	grep -q "^flow/tde_top/eco/6_final.def: differs$$" $(ECO_RELEASE_BAD)/signoff.log
-	! grep -q "eco-source\|stage sign-off" $(ECO_RELEASE_BAD)/signoff.log
-	test ! -e $(ECO_RELEASE_FLOW)/tde_top/eco_function
-	@echo "eco_release_bad: a differing base stops the ECO and the release run, logs in $(ECO_RELEASE_BAD)"
+	printf "\\$$(printf %o $$((byte ^ 1)))" | dd of=$$def bs=1 seek=$$offset conv=notrunc status=none && \
+	test $$(cmp -l $(eco_base_source)/tde_top/eco/6_final.def $$def | wc -l) -eq 1
+	$(call eco_release_refused,def_byte,eco-function-top,eco_function.log)
+	$(call eco_release_refused,def_byte,signoff SIGNOFF_LAYOUTS=,signoff.log)
+	! grep -q "eco-source\|stage sign-off" $(call eco_release_case,def_byte)/signoff.log
+	test ! -e $(call eco_release_case,def_byte)/standin.log
+
+	$(call eco_release_setup,pending)
+	$(call eco_release_pending,pending)
+	$(call eco_release_refused,pending,eco-function-top,eco_function.log)
+	$(call eco_release_rebuilt,pending)
+	$(call eco_release_setup,pending_signoff)
+	$(call eco_release_pending,pending_signoff)
+	$(call eco_release_refused,pending_signoff,signoff SIGNOFF_LAYOUTS=,signoff.log)
+	! grep -q "eco-source\|stage sign-off" $(call eco_release_case,pending_signoff)/signoff.log
+	$(call eco_release_rebuilt,pending_signoff)
+	@echo "eco_release_bad: a differing base, as built or as rebuilt, stops the ECO and the release run, logs in $(ECO_RELEASE_BAD)"
