@@ -135,8 +135,8 @@ The plan of release 1.2 (the test patch saturation flag, format version 0x02 and
    * - ER-1
      - high
      - Release 1.1's top is the database after its own ECO (one hold buffer added, 40 fill and decap cells cleared, two nets rerouted). A change built on the routed database before that ECO differs from release 1.1's masks in 41 cells, and one built after it but compared with the routed database fails the frozen base-layer check. With no digest of either DEF committed, a clean run cannot show the equality.
-     - The change starts from the final top after release 1.1's ECO (``eco/6_final``), and so does the frozen table. Digests of R17's final DEFs of both levels are committed in ``eco/base.sha256``, and the change is made only on a rebuilt base that equals them: a differing base stops ``make eco-function-top`` and ``make signoff``.
-     - ``make eco-base-check`` (and ``make eco-base-check-bad``, which shows it failing on a changed DEF byte and a moved GDS point); ``make eco-release-bad`` (a base with a changed DEF byte: no ECO, and ``make signoff`` fails); sign-off's frozen check of ``signoff/tde_top_eco.toml``
+     - The change starts from the final top after release 1.1's ECO (``eco/6_final``), and so does the frozen table. Digests of R17's final DEFs of both levels are committed in ``eco/base.sha256``, and the change is made only on a rebuilt base that equals them. The check waits for the stages that write the base, so a differing base, as built or as rebuilt, stops ``make eco-function-top`` and ``make signoff``.
+     - ``make eco-base-check`` (and ``make eco-base-check-bad``, which shows it failing on a changed DEF byte and a moved GDS point); ``make eco-release-bad`` (a base with a changed DEF byte, and a base whose pending rebuild changes a DEF byte: no ECO, and ``make signoff`` fails); sign-off's frozen check of ``signoff/tde_top_eco.toml``
    * - ER-2
      - high
      - Editing rtl/ in place makes ``make signoff`` synthesize and place a new top, which is not release 1.1's base, so the frozen check fails on nearly every cell's place, and the specification's rule for an ECO is broken.

@@ -489,6 +489,6 @@ The ECO keeps the decap cells where they are and clears only a room of 10 um aro
 Function changes after release
 ------------------------------
 
-A change of the function after a release is made as an ECO on that release's final database, as the specification's deliverable asks. The released RTL and flow scripts stay as they are, so that make rebuilds the database exactly, which ``make eco-base-check`` shows against committed digests; the change is made only where it passes. The RTL, model, testbench, cases and interface changes are patches in eco/ that make applies to a copy of the sources in ``build/eco/src``, and the change has its own sign-off configuration with the same locked limits, a ``[frozen]`` table from the released database, and its own design description, which points at the copy. The ECO script takes the function from the spare cells where they reach, finds them and the nets it joins by query, routes only the nets it changes, and lays the metal fill of the layers it changes again.
+A change of the function after a release is made as an ECO on that release's final database, as the specification's deliverable asks. The released RTL and flow scripts stay as they are, so that make rebuilds the database exactly, which ``make eco-base-check`` shows against committed digests once it has brought the base's stages up to date. The change is made only where it passes. The RTL, model, testbench, cases and interface changes are patches in eco/ that make applies to a copy of the sources in ``build/eco/src``, and the change has its own sign-off configuration with the same locked limits, a ``[frozen]`` table from the released database, and its own design description, which points at the copy. The ECO script takes the function from the spare cells where they reach, finds them and the nets it joins by query, routes only the nets it changes, and lays the metal fill of the layers it changes again.
 
 Release 1.2 is the first such change: the test patch saturation flag in word 0, format version 0x02 and revision 0x02 in ID, on release 1.1's top. It is commit cfe039a, built by run R19. Its flag is held for each pair slot at stage 2 of the pixel input, crosses the band on register stages that the spare flip-flops provide, and is selected by the descriptor unit's slot into a register beside it, so that no path runs from one end of the band to the other and back in a cycle. The spare gates do not reach the quantizers' full-scale decode, so the change adds three cells in sites of decap and fill cells and changes the base layers; run R18 gives the mapping, the hops and the spare mix and placement that the next base release needs: clusters in the middle rows of the band no more than 500 um apart, a drive-2 gate in each, and clusters beside the quantizers and the stage-2 pixel registers.

@@ -6,6 +6,9 @@ CHECKS_BUILD ?= build/checks
 BASE_BUILD ?= build
 ECO_BASE_DIGESTS = $(ECO_BASE_PROJECT)/eco/base.sha256
 ECO_BASE_FILES = tde_glcm/6_final.def tde_top/eco/6_final.def tde_glcm/6_final.gds
+# The stages that write them. The check and its cases wait for these, so that they read the
+# base that a change would be made on, rebuilt where an input has changed.
+ECO_BASE_STAMPS = $(FLOW_BUILD)/tde_glcm/stamps/final.done $(FLOW_BUILD)/tde_top/stamps/eco.done
 
 # The GDS writer stamps the build time into the stream, so the GDS digest is taken with
 # its dates set to zero. $(1) file
@@ -47,7 +50,7 @@ eco-base-digests:
 	mv $(ECO_BASE_DIGESTS).new $(ECO_BASE_DIGESTS)
 	cat $(ECO_BASE_DIGESTS)
 
-eco-base-check:
+eco-base-check: $(ECO_BASE_STAMPS)
 	@$(call eco_base_check,$(FLOW_BUILD),$(CHECKS_BUILD)/eco_base.txt)
 
 # Each case is a folder of links to the current build's files, in which one changed copy
@@ -73,7 +76,7 @@ gds_record_at = test "$$(od -An -tx1 -j $(2) -N 4 $(1) | tr -d ' \n')" = $(3)
 # $(1) case, $(2) report line
 eco_base_reports = grep -q "^$(2)$$" $(ECO_BASE_BAD)/$(1).txt
 
-eco-base-check-bad:
+eco-base-check-bad: $(ECO_BASE_STAMPS)
 	rm -rf $(ECO_BASE_BAD)
 
 	$(call eco_base_links,def_byte)
@@ -164,7 +167,7 @@ eco_release_rebuilt = cat $(call eco_release_case,$(1))/standin.log && \
 	! grep -vx "run eco.tcl\|do-6_report do-gds\|run report_place.tcl" $(call eco_release_case,$(1))/standin.log
 
 .PHONY: eco-release-bad
-eco-release-bad:
+eco-release-bad: $(ECO_BASE_STAMPS)
 	rm -rf $(ECO_RELEASE_BAD)
 
 	$(call eco_release_setup,def_byte)

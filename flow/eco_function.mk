@@ -11,8 +11,7 @@ orfs_eco_function = $(call orfs,tde_top) RESULTS_DIR=$(ECO_FUNCTION_DIR) LOG_DIR
 
 ECO_FUNCTION_INPUTS = $(FLOW_DIR)/eco_function.mk $(FLOW_DIR)/scripts/eco_function.tcl $(ECO_FUNCTION_EDITS) \
 	$(FLOW_DIR)/scripts/report_place.tcl
-# The change is made only on a base that the base check (eco/base.mk) shows equal to
-# release 1.1's layouts; it comes first, so that a differing base stops make before the ECO.
+# the change only on a base that the base check (eco/base.mk) shows equal to release 1.1's
 $(FLOW_BUILD)/tde_top/stamps/eco_function.key: eco-base-check $(FLOW_BUILD)/tde_top/stamps/eco.done $(ECO_FUNCTION_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@cat $(FLOW_DIR)/common.mk $(FLOW_DIR)/tde_top/config.mk $(ECO_FUNCTION_INPUTS) $(FLOW_BUILD)/tde_top/stamps/eco.done \

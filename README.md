@@ -59,7 +59,7 @@ Not checked: the insides of the memories in DRC and LVS (the kit's black boxes),
 | `flow/` | floorplan, power grid, placement, clock tree, routing and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `eco/` | release 1.2's changes of the sources as patches, their design description and make rules, and the digests of release 1.1's layouts |
+| `eco/` | release 1.2's changes of the sources as patches, their design description and make rules, the digests of release 1.1's layouts, and a stand-in for the layout flow that the base check's cases run on |
 | `designs/` | design descriptions of both levels |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `doc/` | plan, interface, reference model, design review, integration notes |
@@ -84,8 +84,8 @@ Other targets:
 | `make gds-glcm abstract-glcm gds-top eco-top` | both levels to GDS, the partition's views, and the top's ECO on sign-off's parasitics |
 | `make handoff` | all of the above and the top's function ECO, with the GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in `build/handoff/` |
 | `make signoff` | both levels to GDS, the base check and the top's function ECO, the sign-off command on each level, the hand-off, then every own check on the final layouts; the release run. A failed layout, base check or ECO ends it; after those it runs every step, lists each failed one in `build/signoff/failed_steps.txt`, and exits non-zero if any failed |
-| `make eco-base-check` | the rebuilt partition's and top's final DEFs and the partition's GDS (dates aside) against release 1.1's committed digests; `make eco-base-check-bad` shows it failing |
-| `make eco-release-bad` | a base that differs from release 1.1's in one top DEF byte: `make eco-function-top` must refuse the change and `make signoff` must fail at the base check |
+| `make eco-base-check` | the partition's final stage and the top's ECO brought up to date, then their final DEFs and the partition's GDS (dates aside) against release 1.1's committed digests; `make eco-base-check-bad` shows it failing |
+| `make eco-release-bad` | a base that differs from release 1.1's in one top DEF byte, and one whose pending rebuild changes a top DEF byte, each in a build area of its own with the stand-in for the layout flow: `make eco-function-top` must refuse the change and `make signoff` must fail at the base check |
 | `make signoff-status-bad` | the release run's final status on stand-ins for make and the sign-off command: every step failing lists all eight and fails, every step passing lists none and passes |
 | `make eco-source synth-top-eco` | the sources with release 1.2's patches applied, in `build/eco/src`, and their synthesis |
 | `make eco-function-top` | release 1.2's function change on release 1.1's final top; `make eco-function-wires-picture-top` draws its wires |
