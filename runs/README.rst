@@ -13,7 +13,7 @@ After the candidate, run R16 went after its power at the cause, the clock trees 
 
 Release 1.1 is commit f1c95b2, built by run R17 from a clean checkout by one ``make signoff`` (r17_release.rst). Its layouts are byte for byte those of R16. Both levels give SIGNOFF PASS in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. Against release 1.0 it places 96,944 standard cells in the chip with the spares apart, against 98,243, with less cell area at both levels, its chip draws 76.36 mW against 76.66 mW in sign-off's workload and less in every testbench run, its margins are above the aims, its top's TopMetal1 density is 42.3%, and the merged top keeps the kit's fill spacing on the top metals. It carries 80 spare cells in each level. It misses the aim of about 90,000 cells; the run record's class table says which cells remain and which paths need them.
 
-Release 1.2 (the test patch saturation flag, format version 0x02 and revision 0x02) is made as an ECO of release 1.1's final top, with the RTL and test changes as patches in eco/ (r18_eco_function.rst). Run R18 made it in the working build area at commit cab7630: the rebuilt base equals release 1.1's, no spare reaches the quantizers' full-scale decode, so three cells were added in sites of decap and fill cells and the base layers changed, and 18 spare gates and 6 spare flip-flops took the rest. The top with the change gives SIGNOFF PASS in its full run of ``signoff/tde_top_eco.toml``, its DRC with the kit's extra rules is clean, and every own check of ``make signoff`` run on it in the working build area passes. Release 1.2 is commit cfe039a, built by run R19 from a clean checkout by one ``make signoff``, which ends with a status that fails when any step fails (r19_release.rst). The rebuilt base equals release 1.1's, the partition (release 1.1's) gives SIGNOFF PASS and the top with the change gives SIGNOFF PASS with ``signoff/tde_top_eco.toml``, in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. Its figures equal R18's. It misses the aim of an unchanged TopMetal1 (two neighbouring nets moved there).
+Release 1.2 (the test patch saturation flag, format version 0x02 and revision 0x02) is made as an ECO of release 1.1's final top, with the RTL and test changes as patches in eco/ (r18_eco_function.rst). Run R18 made it in the working build area at commit cab7630: the rebuilt base equals release 1.1's, no spare reaches the quantizers' full-scale decode, so three cells were added in sites of decap and fill cells and the base layers changed, and 18 spare gates and 6 spare flip-flops took the rest. The top with the change gives SIGNOFF PASS in its full run of ``signoff/tde_top_eco.toml``, its DRC with the kit's extra rules is clean, and every own check of ``make signoff`` run on it in the working build area passes. Release 1.2 is commit cfe039a, built by run R19 from a clean checkout by one ``make signoff``, which ends with a status that fails when any step fails (r19_release.rst). The rebuilt base equals release 1.1's, the partition (release 1.1's) gives SIGNOFF PASS and the top with the change gives SIGNOFF PASS with ``signoff/tde_top_eco.toml``, in their full runs and in ``signoff run --release``, with nothing open in signoff/pending, and every own check passes. Its figures equal R18's. It misses the aim of an unchanged TopMetal1 (two neighbouring nets moved there). Commit 03526a3 makes the base check wait for the stages that write the base, and run R20 built that commit from a clean checkout by one ``make signoff`` (r20_release.rst): the same layouts and hand-off files as R19, SIGNOFF PASS of both levels, and every own check passing, ``eco-release-bad``'s case of a pending rebuild included.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,14 @@ Release 1.2 (the test patch saturation flag, format version 0x02 and revision 0x
      - clean at both levels, extra rules and density included, each level with the other as a black box; fill spacing of the merged top clean
      - 324,415 / 321,651
      - `release 1.2 <r19_release.rst>`_
+   * - R20
+     - 03526a3
+     - both
+     - ``make signoff`` with the base check waiting for the base's stages; layouts and hand-off files equal to R19's, SIGNOFF PASS of tde_glcm and of tde_top_eco, every own check passing, exit status 0
+     - +0.454 / +0.414
+     - 0
+     - +0.063 / +0.052
+     - 
+     - clean at both levels, extra rules and density included, each level with the other as a black box; fill spacing of the merged top clean
+     - 324,415 / 321,651
+     - `base check mended <r20_release.rst>`_

@@ -10,7 +10,7 @@ What changed since R18
 
 R18 made the change in the working build area with the flow of commit 67de4c2. Between that commit and cfe039a:
 
-- The release run ends with a status (commit 2b965b2). The function ECO's stage depends on ``make eco-base-check``, so a rebuilt base that differs from release 1.1's committed digests stops ``make eco-function-top`` before the ECO, and a failed layout, base check or ECO ends ``make signoff``. Every later step runs even where one before it failed, each failed step is written to ``build/signoff/failed_steps.txt``, and the run exits non-zero if any is listed. Before this commit, ``make signoff`` ignored a failed base check, made the ECO on the differing base, and exited 0 whatever any step gave; the frozen check could not see a differing base, since its start is the rebuilt DEF. ``make eco-release-bad`` plants one changed byte in the top DEF: run in this release, on the layouts of this build, the base check reports ``flow/tde_top/eco/6_final.def: differs``, ``make eco-function-top`` fails and makes no ECO folder, and ``make signoff`` with its layouts taken as built fails at the base check before the ECO's steps. Run on stand-in files with the ECO's make file of 67de4c2, the same case fails, because the ECO started on the differing base. ``make check-spare-chains-bad`` no longer ignores a failed trace of its swapped netlist.
+- The release run ends with a status (commit 2b965b2). The function ECO's stage depends on ``make eco-base-check``, so a rebuilt base that differs from release 1.1's committed digests stops ``make eco-function-top`` before the ECO, and a failed layout, base check or ECO ends ``make signoff``. Every later step runs even where one before it failed, each failed step is written to ``build/signoff/failed_steps.txt``, and the run exits non-zero if any is listed. Before this commit, ``make signoff`` ignored a failed base check, made the ECO on the differing base, and exited 0 whatever any step gave; the frozen check could not see a differing base, since its start is the rebuilt DEF. ``make eco-release-bad`` plants one changed byte in the top DEF: run in this release, on the layouts of this build, the base check reports ``flow/tde_top/eco/6_final.def: differs``, ``make eco-function-top`` fails and makes no ECO folder, and ``make signoff`` with its layouts taken as built fails at the base check before the ECO's steps. Run on stand-in files with the ECO's make file of 67de4c2, the same case fails, because the ECO started on the differing base. Found since, in run R20 (r20_release.rst): the base check had no prerequisites, so where release 1.1's layouts were out of date it read them before make rebuilt them, and the ECO could be made on a rebuilt base that no check had read. This run built its layouts in a make of its own before the check, so its base check read the base that the change was made on. ``make check-spare-chains-bad`` no longer ignores a failed trace of its swapped netlist.
 - The interface document, the integration notes and the flow description state rules that were open or wrong (commit cfe039a). No source of a layout changed; the interface patch of release 1.2 applies unchanged.
 
 After the run, commit 0e242c5 adds ``make signoff-status-bad`` to ``make ci``: the release run's recipe on stand-ins for make and the sign-off command lists all eight later steps and fails where each fails, and lists none and passes where each passes. It changes no step of the release run.

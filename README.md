@@ -6,7 +6,7 @@ Garrya-TDE is the defect patch texture and gradient descriptor engine of a wafer
 
 *The routed top after its ECO, run R17 (release 1.1): the four partitions in a row over the band with the line buffers, the staging memory and the control logic. Pictures of both levels are in [doc/figures](doc/figures); the routed ones are from R17, the placed ones from R7, and those of release 1.2's change (`tde_top_eco_function*.png`) from R19.*
 
-**Status: release 1.2 is commit cfe039a, built from a clean checkout on an empty build area by one `make signoff` (run R19, [runs/r19_release.rst](runs/r19_release.rst)). It gives SIGNOFF PASS at both levels, every own check passes, and it misses two aims: an unchanged TopMetal1 in its function change, and the chip's placed cells of about 90,000.** Release 1.2 adds the test patch saturation flag TEST_SAT (descriptor word 0, bit 35), descriptor format version 0x02 and revision 0x02 in the ID register, as an ECO of release 1.1's top: the released RTL and flow scripts stay as they are, the RTL, model, testbench, cases and interface changes are patches in [eco/](eco/), and `make eco-function-top` makes the change on release 1.1's final top only after `make eco-base-check` has shown the rebuilt base equal to release 1.1's. Its configuration is `signoff/tde_top_eco.toml`, and the partition is release 1.1's. In R19 the rebuilt base equals release 1.1's, the partition gives **SIGNOFF PASS** with `signoff/tde_glcm.toml` and the top with the change **SIGNOFF PASS** with `signoff/tde_top_eco.toml` (equivalence with the resynthesized patched RTL, the frozen table, the five faults of the new logic, DRC with density and LVS included), each in its full run and in `signoff run --release` with nothing open in signoff/pending; the top's DRC with the kit's extra rules is clean, every own check passes (scan shift through all 40 chains with each spare flip-flop's capture, the spares' chain places, four-state reset on the netlists and the patched RTL, flat timing, IR, clocks, hand-off views and constraints, power runs), and `make signoff` exits 0. No spare cell reaches the quantizers' full-scale decode, so the change adds three cells in sites of decap and fill cells and changes the base layers; no existing cell moved or was resized, and 18 spare gates and 6 spare flip-flops take the rest (run R18, [runs/r18_eco_function.rst](runs/r18_eco_function.rst), gives the mapping). Setup is +0.414 ns (+0.590 in release 1.1, on the APB read of ID bit 1 in capture mode), hold +0.052 ns, and the chip's power 76.358 mW, as in release 1.1; TopMetal2 is unchanged, and two neighbouring nets moved on TopMetal1. The interface of release 1.2 is the interface document as `eco/test.patch` changes it (`make eco-source` writes it to `build/eco/src/doc/interface.rst`).
+**Status: release 1.2 is commit cfe039a, built from a clean checkout on an empty build area by one `make signoff` (run R19, [runs/r19_release.rst](runs/r19_release.rst)). It gives SIGNOFF PASS at both levels, every own check passes, and it misses two aims: an unchanged TopMetal1 in its function change, and the chip's placed cells of about 90,000.** Commit 03526a3, whose base check waits for the stages that write the base, was built the same way by run R20 ([runs/r20_release.rst](runs/r20_release.rst)): its layouts and hand-off files are release 1.2's, both levels give SIGNOFF PASS, and every own check passes. Release 1.2 adds the test patch saturation flag TEST_SAT (descriptor word 0, bit 35), descriptor format version 0x02 and revision 0x02 in the ID register, as an ECO of release 1.1's top: the released RTL and flow scripts stay as they are, the RTL, model, testbench, cases and interface changes are patches in [eco/](eco/), and `make eco-function-top` makes the change on release 1.1's final top only after `make eco-base-check` has shown the rebuilt base equal to release 1.1's. Its configuration is `signoff/tde_top_eco.toml`, and the partition is release 1.1's. In R19 the rebuilt base equals release 1.1's, the partition gives **SIGNOFF PASS** with `signoff/tde_glcm.toml` and the top with the change **SIGNOFF PASS** with `signoff/tde_top_eco.toml` (equivalence with the resynthesized patched RTL, the frozen table, the five faults of the new logic, DRC with density and LVS included), each in its full run and in `signoff run --release` with nothing open in signoff/pending; the top's DRC with the kit's extra rules is clean, every own check passes (scan shift through all 40 chains with each spare flip-flop's capture, the spares' chain places, four-state reset on the netlists and the patched RTL, flat timing, IR, clocks, hand-off views and constraints, power runs), and `make signoff` exits 0. No spare cell reaches the quantizers' full-scale decode, so the change adds three cells in sites of decap and fill cells and changes the base layers; no existing cell moved or was resized, and 18 spare gates and 6 spare flip-flops take the rest (run R18, [runs/r18_eco_function.rst](runs/r18_eco_function.rst), gives the mapping). Setup is +0.414 ns (+0.590 in release 1.1, on the APB read of ID bit 1 in capture mode), hold +0.052 ns, and the chip's power 76.358 mW, as in release 1.1; TopMetal2 is unchanged, and two neighbouring nets moved on TopMetal1. The interface of release 1.2 is the interface document as `eco/test.patch` changes it (`make eco-source` writes it to `build/eco/src/doc/interface.rst`).
 
 **Release 1.1** gives SIGNOFF PASS at both levels, every own check passes, and it misses one aim, the chip's placed cells of about 90,000. Release 1.1 is commit f1c95b2, built from a clean checkout on an empty build area by one `make signoff` (run R17, [runs/r17_release.rst](runs/r17_release.rst)). Both levels give **SIGNOFF PASS** in all four modes, in the full runs (the kit's extra DRC rules and density included) and in `signoff run --release` with nothing open in signoff/pending, and every own check of the run passes, the fill spacing of the merged top included. The RTL is that of release 1.0. Against release 1.0 (commit 98621bc, run R11, [runs/r10_release.rst](runs/r10_release.rst)), release 1.1 places fewer standard cells (96,944 in the chip with the spares apart, against 98,243) and less cell area at both levels, its chip draws less power in sign-off's workload (76.36 mW against 76.66 mW) and in every testbench run (workload 76.83 against 77.1 mW, hazards 81.33 against 81.6, capture 74.65 against 74.9, memory BIST 103.97 against 104.2), setup is +0.454 / +0.590 ns and hold +0.063 / +0.052 ns (partition / top, against +0.626 / +0.514 and +0.047 / +0.033 ns), and each level carries 80 spare cells for a later fix in metal only. The top's TopMetal1 density is 42.3%, against 25.48% in release 1.0, which leaves room for a metal change on that layer. The chip's cells miss the aim of about 90,000: what remains, and the paths that need it, is in the run record's class table; the partition's power weight takes 1,668 of them for 0.22 mW of the chip's power margin.
 
